@@ -1,0 +1,431 @@
+==================================================
+Sparse reflection equalizer engine: specification
+==================================================
+
+The engine ``req_engine`` equalizes one tributary of the coherent-lite
+optical DSP. The top's distributor hands every 32nd segment of 4,096 new
+samples (with 576 samples of history in front) to one of 32 engines, and the
+engine returns the equalized segment two samples a cycle. A short main filter
+(taps 0 to 32) runs as overlap-save in the frequency domain. A sparse tail of
+up to ``TAIL_TAPS`` taps at delays 33 to 543 is added in the time domain from
+one delay line per tap. In the background an adaptation unit captures 1,024
+inputs with the errors that the downstream equalizer returns for them, runs a
+normalized LMS update on a 1,024-point response, and produces a new
+coefficient set that takes effect at a segment boundary.
+
+The block is one flat level on ASAP7, clocked by ``clk`` at 1.0 GHz, with
+eight SRAM macros at ``TAIL_TAPS = 4``. The ports and registers are specified
+in :doc:`interface`. The Python reference model in ``model/`` is the
+normative description of the arithmetic, and this document gives its rules in
+words.
+
+Data flow
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - Cells (est.)
+   * - ``intake``
+     - beat parser, segment sequencer, take grid, configuration registers,
+       8-to-2 serializer, streams to the delay lines and the capture
+     - 2,500
+   * - ``fwd_fft``
+     - overlap buffer, packing of 64 real samples as 32 complex values,
+       32-point transform at two values a cycle, reorder into (k, 32 - k) slots
+     - 10,500
+   * - ``bin_stage``
+     - real split, 33 bin coefficients in an active and a shadow bank, two
+       bin multipliers, merge for the inverse real transform
+     - 12,500
+   * - ``inv_fft``
+     - reorder, 32-point inverse transform, second-half selection
+     - 10,000
+   * - ``tail``
+     - per tap a delay line, a 12-bit weight and two 8 x 12 multipliers;
+       adder with the main path, rounding, saturation, output and status mux
+     - 2,000 a tap plus 1,000
+   * - ``adapt``
+     - capture, serial 1,024-point transform engine, NLMS, inverse, tail
+       pick, 64-point transform of taps 0 to 32, shadow writes, write-back
+     - 8,500
+   * - ``status``
+     - status packets on the output stream
+     - 300
+
+Data enters at the west edge, passes the two transforms and the bin stage in
+the middle of the die, and leaves at the east edge after the tail adder. The
+adaptation unit sits beside the bin stage, because it writes the shadow bank.
+
+Segment schedule and throughput
+===============================
+
+A segment is 72 history beats followed by 512 new-data beats, each of eight
+samples. History is taken at one beat a cycle. New data is taken on a fixed
+grid of one beat every four cycles, starting in the cycle after the 72nd
+history beat, so ``in_ready`` is a registered pattern. The four sample pairs
+of a beat enter the main path in the four following cycles, so the main path
+runs at one pair a cycle without gaps for the whole segment. The intake is
+idle again in the cycle after the 512th take.
+
+Back to back, a segment therefore occupies 72 + 511 x 4 + 1 = 2,117 cycles,
+against 2,200 in the requirements. The system offers a segment every 2,341
+cycles (32 x 4,096 samples at 56 GS/s), so the engine waits about 224 cycles
+between segments.
+
+Every take slot of a segment needs a valid new-data beat. A missing beat is an
+underrun, and a beat of another kind in a take slot, a non-history beat during
+history, and a new-data or kind-3 beat while idle are protocol errors. An
+underrun or a protocol error inside a segment aborts it: the partial block is
+dropped, the blocks already complete are output, the event is counted and
+reported, and the intake waits for history.
+
+Latency
+=======
+
+L is counted from the cycle in which a new-data beat is taken to the cycle in
+which the output beat holding its first two samples is valid. The later pairs
+of the beat follow in the next three cycles, so the worst sample sees L + 3.
+The main path never stalls, so L is constant. It is frozen at
+
+    **L = 135 cycles** (worst sample 138, limit 160).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - intake serializer (take to first pair)
+     - 2
+   * - ``fwd_fft`` (first pair to slot 0: 34 transform, 17 reorder)
+     - 51
+   * - ``bin_stage`` (slot 0 to slot 0)
+     - 14
+   * - ``inv_fft`` (17 reorder, 34 transform, 12 second half)
+     - 63
+   * - ``tail`` (first main-path pair to output flop)
+     - 5
+   * - total
+     - 135
+
+A block's first output needs all 64 window samples, so L includes the time for
+the block's own 16 pairs to arrive. The 25 cycles of margin to the limit are
+kept for the downstream, which back-propagates errors at a constant offset.
+
+Number formats
+==============
+
+Rounding is half up everywhere: a value is shifted right by s bits after adding
+2^(s-1). Every register boundary that can overflow saturates. Twiddles are
+W_N^n = exp(-j 2 pi n / N), each part rounded half up to Q12 (main path, 14
+bits) or Q14 (adaptation, 16 bits). The inverse transforms use the conjugate.
+
+Main path
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Rule
+   * - input sample x
+     - signed 8 bits
+     -
+   * - packed value z[m]
+     - 16-bit complex
+     - (x[2m] << 3) + j (x[2m+1] << 3)
+   * - 32-point transform
+     - 16-bit complex
+     - radix-2 decimation in frequency, five stages; stages 2 and 4 divide by
+       two inside their rounding; difference outputs rounded by 12 (13 at a
+       scaled stage) after the twiddle
+   * - bins X[0..32]
+     - 14-bit complex
+     - real split: X[k] = (E + W64^k O) / 4 with E = Z[k] + conj Z[32-k],
+       O = -j (Z[k] - conj Z[32-k]), one rounding by 14
+   * - coefficients H[0..32]
+     - 14-bit complex, Q12
+     - H[0] and H[32] real
+   * - products Y
+     - 16-bit complex
+     - Y = X H rounded by 12
+   * - merged V[0..31]
+     - 16-bit complex
+     - V[k] = (Y[k] + conj Y[32-k]) + j W64^-k (Y[k] - conj Y[32-k]), halved
+       in the rounding by 13
+   * - main output y
+     - 16 bits, Q3
+     - second half of the inverse transform, (re, im) of v[16+i] are
+       y[2i] and y[2i+1]
+   * - tail weight w
+     - signed 12 bits, Q11
+     -
+   * - output sample
+     - signed 8 bits
+     - sat8(rnd((y << 8) + sum of w_i x[n - d_i], 11))
+
+The forward and the inverse real transform each count six radix-2 stages (the
+real split and the merge included) and divide by two after each pair, so each
+scales by 1/8 and together they give the 1/64 of the inverse DFT. A flat
+response (every H = 1.0) therefore passes the input through unchanged.
+
+The formats come from the model's error budget. Input samples are shifted up
+by three bits, because a shift of two gave a wrong output sample in 371 of
+6,400 samples of random full-scale input with flat bins, and a shift of four
+saturates a full-scale DC input inside the transform. With a shift of three,
+flat bins reproduce the input exactly on the same 6,400 samples, and a
+33-tap filter deviates from the exact convolution by 0.12 LSB rms and at most
+0.53 LSB before the output rounding (``model/`` with random input of up to
++-100). Only a full-scale constant input reaches the 14-bit bin limit, by one
+LSB.
+
+Adaptation
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Rule
+   * - transform input
+     - 16-bit complex
+     - z[n] = (x[n] << 2) + j (e[n] << 2)
+   * - 1,024-point transform
+     - 16-bit complex
+     - radix-2 decimation in frequency, ten stages, divided by two at stages
+       2, 4, 6, 8 and 10, Q14 twiddles
+   * - response W[0..512]
+     - 16-bit complex, Q12
+     - W[0] and W[512] real, stored together
+   * - taps h[0..1023]
+     - 16 bits, Q13
+     - inverse transform of rnd(W, 4), extended to a Hermitian spectrum
+   * - main coefficients
+     - 14-bit complex, Q12
+     - H[k] = sum over n = 0..32 of h[n] W64^(kn), Q14 twiddles, rounded by 15
+   * - tail weights
+     - 12 bits, Q11
+     - sat12(rnd(h[d], 2))
+
+Coefficient sets
+================
+
+A coefficient set is 33 bins and ``TAIL_TAPS`` (delay, weight) pairs. The
+adaptation unit writes it into the shadow registers of the bin stage and the
+tail. The set is complete in the cycle of its last shadow write, and the set
+number (one bit) then toggles. A segment takes the set number, the tap
+enables and a two-bit sequence number at its first history beat, and these
+travel with its blocks through the main path.
+
+A set applies from block 0 of the first segment whose first history beat is
+taken after the set is complete, bins and tail together. The bin stage copies
+its shadow bank into the active bank in one cycle, before the first bin of
+the first block whose set number differs from its active one. The tail
+switches its weights when such a block's first output reaches the adder, and
+its read addresses use that set's delays from the block's first read on. A
+segment aborted before its first block completes never reaches either unit,
+so the switch moves to the next segment and the two units never run different
+sets on one block. The adaptation unit writes no shadow register until both
+units have switched to its last set.
+
+After reset the active bins are 1.0, the tail weights 0 (delays 33), the set
+number 0, and the response memory holds the flat response.
+
+Delay lines
+===========
+
+Each tap has a 128 x 64 register file that holds 1,024 samples as a ring. All
+taps write every history and new-data beat, one word of eight samples a
+write. The write stream crosses the die along the south band in two pipeline
+stages, which the tail never notices because its shortest delay is 33
+samples.
+
+Ring addresses count samples modulo 1,024. Each tap has a base address per
+segment, and sample j of the segment (j from -576) sits at base + j. The base
+is a multiple of eight, so every beat fills one whole word. A tap's delay d is
+constant within a segment, so the highest sample that the tap reads for any
+complete block is its last read, last_read = base + 32 b + 31 - d after block
+b. At the next segment's first history beat the tap's base becomes
+ceil8(last_read + 577). The history of the next segment then starts above the
+last read, and the oldest read still pending (the previous segment's outputs
+drain for 135 cycles, about 270 samples) lies more than 448 samples below the
+start of the new writes. The live span stays below 912 of the 1,024 samples.
+Because the rule depends on the delay being constant within a segment, a set
+applies only at block 0.
+
+A tap reads samples n - d and n + 1 - d for output pair (n, n + 1) from a
+window of two words and needs a new word every fourth cycle. Writes and reads
+never meet on one word in one cycle: a read lies at least 33 samples behind
+the newest write of its own segment, and the next segment's first write is a
+whole word above the last read.
+
+Adaptation
+==========
+
+Capture window
+--------------
+
+A capture window is the first 1,024 new samples of a segment. With capture
+interval N, every N-th segment (counted from reset at each first history
+beat, the first one included) is due. A due segment is captured if the
+adaptation unit is idle and ``freeze`` is off. If the unit is busy the window
+is skipped and counted. The unit is busy from a window's first history beat
+until its update and write-back have finished or the window is discarded, and
+during the initialization of the response memory after reset. Reserving the
+capture memory for the whole of that time means that a second window can never
+overwrite the inputs of one that still waits for its errors, whatever the
+error offset.
+
+The downstream returns the error beat of an output beat exactly D cycles
+later, where D is the error-offset register (1 to 4,095). The window's outputs
+are its 512 output beats starting L cycles after its first take, so its errors
+are taken in the 512 cycles that start D cycles after that. If ``err_valid``
+is low in any of them, or the segment is aborted before its 1,024th sample,
+the window is discarded and counted. Error beats at any other time are
+ignored, so beats in flight across a reset or an abort are never paired with
+the wrong output.
+
+Update sequence
+---------------
+
+After the window's last error beat the unit runs a fixed sequence. Step size
+and tap enables are sampled when it starts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Operation
+   * - 1
+     - load x + j e into the working memory and run the forward 1,024-point
+       transform
+   * - 2
+     - split into X and E and update the 513 response bins by NLMS
+   * - 3
+     - inverse transform of the Hermitian-extended response (1,024-point
+       complex)
+   * - 4
+     - pick the ``TAIL_TAPS`` largest taps from 33 to 543
+   * - 5
+     - 64-point transform of taps 0 to 32, rounded to 14 bits
+   * - 6
+     - shadow writes (the set is complete after the last one)
+   * - 7
+     - write-back: the forward transform of the applied taps into the
+       response memory
+
+The NLMS step is W[k] += mu conj(X[k]) E[k] / P[k] with mu = 2^-step and P[k]
+the power of two at or above 4 |X[k]|^2 + 1,024 (the model works with
+2X and 2E). The normalization is a shift, so no divider is built.
+
+The tail pick takes the ``TAIL_TAPS`` largest magnitudes of h[33..543], ties
+to the lower index. Slot i holds the i-th strongest.
+
+The write-back replaces the response by the filter that is actually applied:
+taps 0 to 32 as computed, the picked tail taps with their rounded weights if
+enabled, and zero everywhere else. Without it, a tap that is never applied
+(a sixth reflection with four tail taps, a disabled tap, a correlation beyond
+delay 543) gets no feedback through the error and grows at every update until
+it displaces a correct tap or saturates the response, which corrupts every
+bin. With it, an unapplied tap starts from zero at every update, so it can
+only be picked when its one-update estimate exceeds an applied tap.
+
+The sequence runs as the model's constants in ``model/engine.py`` state. The
+adaptation latency (``adapt_cycles``) runs from the window's last error beat to
+the take of the first new-data beat of the first segment that uses the new
+set: the update up to its shadow writes, plus the wait for the next segment's
+first history beat and its 72 history cycles. The requirements allow 24,576
+cycles.
+
+Status packets
+==============
+
+A status packet is four beats on the output stream with ``out_status`` high.
+A completed update, a protocol error, an underrun and a status request each
+raise a packet; skipped and discarded windows are only counted and flagged.
+A packet reports the events up to three cycles before its first beat, and its
+first beat is in the first cycle that leaves all four beats clear of data
+beats already due (a new-data take at t makes t + 135 to t + 138 data cycles)
+and of the previous packet. During a segment the output stream is full, so
+packets go out in the gap of about 72 cycles between two segments' outputs.
+
+Reset
+=====
+
+``rst_n`` is asserted asynchronously and released through a two-flop
+synchronizer, then distributed through two levels of replicated flops as a
+synchronous reset. The first level resets the port handshake flops
+(``in_ready``, ``out_valid``), the second the logic, one cycle later, so that
+no beat is taken while the logic behind the port is in reset. Only control
+state is reset; data registers are qualified by valid bits.
+
+The minimum assertion is 16 cycles. This covers the two synchronizer cycles,
+the two distribution levels and the longest control pipeline that must see
+the reset (the 14-cycle bin stage with its clock-gate enables). The response
+memory is initialized in the background after the release, and windows that
+fall due during it are skipped.
+
+Clocking and test
+=================
+
+``clk`` is the only clock. It enters at the southwest corner. The tree must
+stay within 350 ps of insertion delay and 80 ps of skew, and the farthest
+sinks (the north-east delay lines and the north-edge memories) are about
+340 um of wire away, so the trunk runs on M5 and above with SLVT buffers, and
+each clock gate gets a balanced stage. The active bin bank is loaded through
+gated clocks, so the one-cycle swap drives about 30 gate enables from
+replicated swap flops instead of a thousand flop enables. Every gate enable
+includes the reset, so registers behind a gate take their reset values.
+
+Scan is full, in 8 chains of about equal length, stitched by location after
+global placement, with ``scan_en`` on its own buffer tree. The kit's scan
+flops have only an inverted output, so the chains invert. Shift runs at
+100 MHz in mode ``shift``.
+
+Floorplan
+=========
+
+The outline is a 2:1 rectangle, long side east-west, at 54% utilization at
+RTL freeze with the macros counted. The first estimate, 8,600 um^2 of cells
+after the tree and repair plus 6,039 um^2 of macros, gives a core of about
+232 x 116 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Width
+     - Contents
+   * - west
+     - about 55 um
+     - intake at mid-height on the west edge, ``fwd_fft``
+   * - north centre
+     - about 108 um
+     - the four adaptation memories on the north edge as two facing pairs,
+       pins towards a 20 um logic channel in each pair; ``adapt`` logic;
+       error pins and their flops beside the capture memory
+   * - south centre
+     - same column
+     - ``bin_stage`` at no more than 65% local density, under the adaptation
+       memories
+   * - east
+     - about 69 um
+     - ``inv_fft``, ``tail``, the delay lines as two facing pairs in the
+       north-east, output flops on the east edge
+   * - south edge
+     -
+     - ``clk`` at the west end, ``rst_n``, ``scan_*``
+
+The columns are sized by area. The 256 x 128 memories are 84 um tall, so the
+band under them is about 32 um high, 3,450 um^2 over the centre column
+against 2,070 um^2 of bin-stage cells. Macros use orientations R0 and MY only,
+sit on the manufacturing grid and have a halo.
+
+Signals route on M1 to M7. M8 and M9 carry power only, the block's supply
+pins are M9 straps, and the macros get M5 straps over their M4 supply pins.
+The static IR-drop limit is 2% a rail, with 1.5 mW for each 128 x 64 and
+256 x 64 macro and 2.5 mW for each 256 x 128.
