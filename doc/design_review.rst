@@ -1,0 +1,116 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+readers who worked concrete cases through it and reported only faults that
+they could show with a failing case. A second reading of the plan later
+added two cases in the adaptation unit (N1 and N2). The table keeps each
+finding, its severity, what the design does about it, and the test or run
+that covers it. Runs are the top-level testbench's (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A tap at delay 33 until block 126, moved to 543 at block 127. The
+       ring's base rule takes the last read, so the next segment's history
+       lands on samples that block 126 still reads, and about 110 outputs are
+       wrong without any sign (543 to 33 fails alike).
+     - blocker
+     - Sets apply at block 0 of a segment only, so a tap's delay is constant
+       within a segment and its last read is its highest pending address.
+     - ``delays``: delay moves 33 to 543 and 543 to 33 across back-to-back
+       segments, bit-exact
+   * - R2
+     - The active bin bank is clocked only through gates whose enables reset
+       to 0, so it keeps its random start value, and a reset in mid-traffic
+       keeps the old bins while the tail weights clear.
+     - serious
+     - Every gate enable includes the reset; the bank resets to 1.0 and the
+       tail weights to 0.
+     - ``reset``: reset in mid-traffic after an update, then flat outputs;
+       gate-level simulation from random and all-ones starts
+   * - R3
+     - Settings applied at the next segment's first history beat reach the
+       tail about 130 cycles before the previous segment's last output, so
+       its last blocks use the new tap enables.
+     - serious
+     - Tap enables, set number and sequence number are sampled at the first
+       history beat and travel with the segment's blocks.
+     - ``config``: tap enables changed between back-to-back segments
+   * - R4
+     - A set completes, block b is tagged, and an underrun aborts the segment
+       inside b; the tail never sees b and the shadow stays locked until
+       reset.
+     - serious
+     - Each unit switches at the first block whose set number differs from
+       its active one.
+     - ``errors``: an underrun before the first block completes, in the
+       first segment after an update
+   * - R5
+     - With a downstream offset above about 224 cycles, error beats for
+       outputs from before a reset of the engine alone are counted against
+       new outputs, and every later window pairs x[n] with the wrong e[n].
+     - serious
+     - D is a configuration register; a window's errors are taken exactly D
+       cycles after its outputs and all other error beats are ignored.
+     - ``reset``: reset in mid-traffic with error beats in flight, then a
+       capture and an update
+   * - R6
+     - The slot holding Z0 and Z16 yields X0, X32 and X16, so 33 bin
+       products meet 32 multiplier slots and the stage slips a cycle a block.
+     - serious
+     - H0 and H32 are real; that slot's first lane forms X0 H0 and X32 H32 as
+       two real products.
+     - ``bins``: tones at every bin including DC and Nyquist through a
+       non-flat set, bit-exact
+   * - R7
+     - One tail multiplier per tap where two products a cycle are needed.
+     - minor
+     - Two 8 x 12 multipliers per tap.
+     - every run with a tail set: both lanes compared bit for bit
+   * - R8
+     - The block-boundary wait was budgeted at 100 cycles; with sets at
+       segment starts and 2,341-cycle spacing it is up to about 2,420.
+     - minor
+     - Budget corrected; ``adapt_cycles`` ends at the first new-data beat
+       taken under the new set.
+     - ``workload``: ``FIGURE adapt_cycles``
+   * - R9
+     - Centre column 94% full when drawn in thirds; the 30 um band would
+       hold the bin stage at 89%.
+     - serious
+     - Columns sized by area: west about 55 um, centre about 108 um, east
+       about 69 um; bin stage at no more than 65%.
+     - first placement: density and layout picture
+   * - N1
+     - Four tail taps and a channel with five tail reflections (the weakest
+       0.08 and 0.06): the unapplied tap gets no feedback through the error,
+       grows at every update, displaces an applied one, and the picks keep
+       swapping while the response grows towards saturation. A disabled tap
+       or a correlation beyond delay 543 grows the same way.
+     - serious
+     - After the shadow writes the update writes the applied filter back into
+       the response (taps 0 to 32, the picked tail taps as rounded, zero
+       elsewhere), so an unapplied tap restarts from zero at every update.
+     - ``tests/model/unapplied_taps.py`` (ten updates: picks settle, peak
+       response 1.7; without the write-back the picks swap and the peak
+       reaches 4.1); ``adapt``: repeated updates with five reflections
+   * - N2
+     - N = 1, D = 3,000 and segments every 2,341 cycles: window B falls due
+       while window A still waits for its errors and overwrites A's inputs
+       in the capture memory, so A's update correlates A's errors with B's
+       inputs and applies wrong coefficients without a report.
+     - serious
+     - The capture memory is reserved from a window's first history beat
+       until its update and write-back end or it is discarded; windows due
+       meanwhile are skipped and counted.
+     - ``adapt``: D = 3,000 at the system's spacing, the second window
+       skipped and the update bit-exact
