@@ -16,15 +16,15 @@ NEW_BEATS = 512
 TAKE_SPACING = 4
 RESET_TO_READY_LOW = 2
 RELEASE_TO_READY = 4
-INIT_CYCLES = 300
+INIT_CYCLES = 255
 STATUS_DELAY = 3
 STATUS_BEATS = 4
 
 # Update sequence, counted from the window's last error beat. The first is
 # the last shadow write (the set is complete), the second the end of the
 # write-back, after which a new window may be captured.
-UPDATE_SET_CYCLES = 17000
-UPDATE_IDLE_CYCLES = 23000
+UPDATE_SET_CYCLES = 13780
+UPDATE_IDLE_CYCLES = 19713
 
 KIND_HISTORY = 0
 KIND_NEW = 1
@@ -158,7 +158,7 @@ class Engine:
             self.count("underrun", FLAG_UNDERRUN, cycle)
         elif reason == "protocol":
             self.count("protocol", FLAG_PROTOCOL, cycle)
-        if segment is not None and segment.window is not None and len(segment.samples) < 1024:
+        if segment is not None and self.window is segment and len(segment.samples) < 1024:
             self.discard_window(cycle)
 
     def discard_window(self, cycle):

@@ -1,0 +1,17 @@
+#!/bin/sh
+# Builds and runs the intake unit bench on fresh model vectors (BUILD sets the folder)
+set -e
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+build=${BUILD:-$root/build/unit/intake}
+seed=${SEED:-1}
+
+mkdir -p "$build"
+python3 "$here/generate.py" "$build" --seed "$seed"
+
+verilator --binary --timing -j 2 --Mdir "$build/obj" -I"$build" \
+  --top-module intake_tb -o intake_tb \
+  "$here/intake_tb.sv" "$root/rtl/req_intake.v" "$root/rtl/req_reset_sync.v" > "$build/build.log"
+
+cd "$build"
+./obj/intake_tb
