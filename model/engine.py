@@ -141,7 +141,9 @@ class Engine:
             bins, tail, number = self.previous_set
         self.segment = Segment(cycle, number, self.enables, bins, tail)
         due = self.interval_count == 0
-        self.interval_count = (self.interval_count + 1) % self.interval
+        self.interval_count += 1
+        if self.interval_count >= self.interval:
+            self.interval_count = 0
         if due and not self.freeze:
             busy = self.window is not None or self.pending_update is not None or cycle < self.idle_from
             if busy:
