@@ -6,11 +6,15 @@ cycles later. The desired signal is the transmitted symbol stream; the
 channel adds sparse reflections to it.
 """
 
+import math
 import random
 
-from engine import (Engine, HISTORY_BEATS, NEW_BEATS, KIND_HISTORY, KIND_NEW,
-                    KIND_CONFIG, LATENCY)
+from engine import (Engine, HISTORY_BEATS, NEW_BEATS, TAKE_SPACING, KIND_HISTORY,
+                    KIND_NEW, KIND_CONFIG, LATENCY, RELEASE_TO_READY, INIT_CYCLES,
+                    UPDATE_SET_CYCLES, UPDATE_IDLE_CYCLES)
 from arith import sat
+
+WINDOW_BEATS = 512
 
 
 def config_word(address, value):
@@ -52,7 +56,70 @@ class Channel:
         return out, desired
 
 
+class Tones:
+    """Sinusoids at bins of the 64-point transform, each for `length` samples.
+
+    Bin 0 is a constant and bin 32 alternates in sign; the others get a
+    random phase. The desired signal is the input itself."""
+
+    def __init__(self, seed, bins=range(33), amplitude=100, length=124):
+        rng = random.Random(seed)
+        self.bins = list(bins)
+        self.amplitude = amplitude
+        self.length = length
+        self.phases = {k: 0.0 if k in (0, 32) else rng.uniform(0, 2 * math.pi) for k in self.bins}
+        self.count = 0
+
+    def samples(self, count):
+        out = []
+        for _ in range(count):
+            n = self.count
+            k = self.bins[(n // self.length) % len(self.bins)]
+            value = self.amplitude * math.cos(2 * math.pi * k * n / 64 + self.phases[k])
+            out.append(sat(int(math.floor(value + 0.5)), 8))
+            self.count += 1
+        return out, list(out)
+
+
+class Gain:
+    """Random samples whose desired signal is the input times `gain`,
+    saturated to 8 bits."""
+
+    def __init__(self, seed, amplitude, gain):
+        self.rng = random.Random(seed)
+        self.amplitude = amplitude
+        self.gain = gain
+
+    def samples(self, count):
+        out = [self.rng.randint(-self.amplitude - 1, self.amplitude) for _ in range(count)]
+        return out, [sat(self.gain * s, 8) for s in out]
+
+
+class Periodic:
+    """A random pattern of 64 samples, repeated, with an echo of half its
+    size at delay 40 in the desired signal. An update from such a window
+    changes only every 16th bin, so its taps repeat every 64 samples."""
+
+    def __init__(self, seed, amplitude=40, delay=40):
+        rng = random.Random(seed)
+        self.pattern = [rng.randint(-amplitude, amplitude) for _ in range(64)]
+        self.delay = delay
+        self.count = 0
+
+    def samples(self, count):
+        out = []
+        desired = []
+        for n in range(self.count, self.count + count):
+            x = self.pattern[n % 64]
+            out.append(x)
+            desired.append(sat(x + self.pattern[(n - self.delay) % 64] // 2, 8))
+        self.count += count
+        return out, desired
+
+
 class Scenario:
+    """A run built step by step at a cursor (self.cycle), one beat a cycle at most."""
+
     def __init__(self, taps, error_offset=64, seed=1, **engine_args):
         self.taps = taps
         self.error_offset = error_offset
@@ -60,18 +127,36 @@ class Scenario:
         self.beats = {}
         self.reset_low = set()
         self.error_drop = set()
+        self.inputs = {}
         self.desired = {}
         self.cycle = 0
         self.engine_args = engine_args
         self.notes = []
+        self.starts = []
+        self.releases = []
+        self.marks = {}
+        self.set_cycles = engine_args.get("set_cycles", UPDATE_SET_CYCLES)
+        self.idle_cycles = engine_args.get("idle_cycles", UPDATE_IDLE_CYCLES)
 
-    def reset(self, length):
-        for c in range(self.cycle, self.cycle + length):
+    def reset(self, length, at=None):
+        """rst_n low for `length` cycles from `at` (default: the cursor).
+
+        Beats offered before the release stay (the engine must ignore them);
+        later ones are dropped. The cursor moves to the first ready cycle."""
+        start = self.cycle if at is None else at
+        for c in range(start, start + length):
             self.reset_low.add(c)
-        self.cycle += length + 5
+        release = start + length
+        for c in [c for c in self.beats if c >= release]:
+            del self.beats[c]
+        self.releases.append(release)
+        self.cycle = release + RELEASE_TO_READY
 
     def idle(self, cycles):
         self.cycle += cycles
+
+    def wait_until(self, cycle):
+        self.cycle = max(self.cycle, cycle)
 
     def config(self, address, value):
         self.beats[self.cycle] = (KIND_CONFIG, config_word(address, value))
@@ -82,31 +167,59 @@ class Scenario:
         self.cycle += 1
 
     def segment(self, channel, new_beats=NEW_BEATS, history_beats=HISTORY_BEATS,
-                hole_at=None, bad_kind_at=None):
+                hole_at=None, bad_kind_at=None, history_bad_at=None, early=False):
         """History at one beat a cycle, then new data in every take slot.
 
         hole_at: new-data beat index left out (an underrun). bad_kind_at:
-        (index, kind) of a new-data beat sent with the wrong kind."""
+        (index, kind) of a new-data beat sent with the wrong kind.
+        history_bad_at: (index, kind) of a history beat sent with the wrong
+        kind. early: each new-data beat is offered from the cycle after the
+        previous take and held until its slot."""
         start = self.cycle
+        self.starts.append(start)
         history, _ = channel.samples(8 * history_beats)
         for b in range(history_beats):
-            self.beats[self.cycle] = (KIND_HISTORY, pack(history[8 * b:8 * b + 8]))
+            kind = KIND_HISTORY
+            if history_bad_at is not None and b == history_bad_at[0]:
+                kind = history_bad_at[1]
+            self.beats[self.cycle] = (kind, pack(history[8 * b:8 * b + 8]))
             self.cycle += 1
+            if kind != KIND_HISTORY:
+                return start
         samples, desired = channel.samples(8 * new_beats)
+        self.inputs[start] = samples
         self.desired[start] = desired
         for b in range(new_beats):
             if hole_at is not None and b == hole_at:
-                self.cycle += 4
+                self.cycle += TAKE_SPACING
                 return start
             kind = KIND_NEW
             if bad_kind_at is not None and b == bad_kind_at[0]:
                 kind = bad_kind_at[1]
-            self.beats[self.cycle] = (kind, pack(samples[8 * b:8 * b + 8]))
+            beat = (kind, pack(samples[8 * b:8 * b + 8]))
+            if early and b > 0:
+                for c in range(self.cycle - TAKE_SPACING + 1, self.cycle):
+                    self.beats[c] = beat
+            self.beats[self.cycle] = beat
             if kind != KIND_NEW:
                 self.cycle += 1
                 return start
-            self.cycle += 4 if b < new_beats - 1 else 1
+            self.cycle += TAKE_SPACING if b < new_beats - 1 else 1
         return start
+
+    # adaptation timing, for segments that start with 72 history beats in a row
+
+    def last_error(self, start):
+        return start + HISTORY_BEATS + LATENCY + self.error_offset + WINDOW_BEATS - 1
+
+    def set_done(self, start):
+        return self.last_error(start) + self.set_cycles
+
+    def update_idle(self, start):
+        return self.last_error(start) + self.idle_cycles
+
+    def init_done(self):
+        return self.releases[-1] + RELEASE_TO_READY + INIT_CYCLES
 
     def run(self, extra=400):
         engine = Engine(self.taps, **self.engine_args)

@@ -1,0 +1,658 @@
+#!/usr/bin/env python3
+"""Writes the vector files of the top-level testbench from the reference model."""
+
+import argparse
+import multiprocessing
+import os
+import random
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
+
+from engine import (KIND_HISTORY, KIND_NEW, KIND_CONFIG, NEW_BEATS, HISTORY_BEATS,
+                    REG_STEP, REG_INTERVAL, REG_FREEZE, REG_ENABLES, REG_OFFSET,
+                    REG_STATUS, RESET_TO_READY_LOW, RELEASE_TO_READY, INIT_CYCLES,
+                    LATENCY, TAKE_SPACING, signed8)
+from scenario import Scenario, Channel, Tones, Gain, Periodic
+
+TAIL_TAPS = 4
+MINIMUM_RESET = 16
+MARGIN = 300
+SYSTEM_SPACING = 2341
+BACK_TO_BACK = HISTORY_BEATS + (NEW_BEATS - 1) * TAKE_SPACING + 1
+KIND_INVALID = 3
+
+# table sizes of tb/req_engine_tb.sv
+STIMULUS_SIZE = 32768
+READY_SIZE = 32768
+EXPECT_SIZE = 65536
+EVENT_SIZE = 4096
+LAST_CYCLE = 0xFFFFFF
+RING_SIZE = 8192
+
+# event codes
+EVENT_RESET = 0x01
+EVENT_ERROR_DROP = 0x02
+EVENT_CHECK_FROM = 0x03
+EVENT_ERROR_OFFSET = 0x04
+EVENT_SEGMENT_MARK = 0x05
+EVENT_WINDOW_MARK = 0x06
+EVENT_APPLY_MARK = 0x07
+EVENT_QUIET = 0x08
+EVENT_END = 0xFF
+
+CASES = {}
+
+
+def case(function):
+    CASES[function.__name__] = function
+    return function
+
+
+def new_run(error_offset=64, step=0, interval=1, offset_value=None, settings=True):
+    """A case that starts with a minimum reset, then its settings in the
+    first ready cycle. The capture interval is set only here, while the
+    segment count is still zero."""
+    run = Scenario(TAIL_TAPS, error_offset=error_offset)
+    run.quiet = False
+    run.reset(MINIMUM_RESET)
+    if settings:
+        run.config(REG_STEP, step)
+        run.config(REG_INTERVAL, interval)
+        if offset_value is not None or error_offset != 64:
+            run.config(REG_OFFSET, error_offset if offset_value is None else offset_value)
+    return run
+
+
+def finish(run, extra=600):
+    engine = run.run(extra)
+    last = max(engine.outputs) if engine.outputs else 0
+    if last >= run.total:
+        raise AssertionError("outputs run past the end of the case")
+    conflicts = margin_conflicts(run)
+    if conflicts:
+        start, cycle = conflicts[0]
+        raise AssertionError("segment at %d is only %d cycles from %d" % (start, abs(start - cycle), cycle))
+    return engine
+
+
+def margin_conflicts(run):
+    """Segment starts closer than MARGIN to a cycle that the update and
+    initialization constants decide, as (start, cycle). Small changes of
+    those constants then move no set or window to another segment. Only
+    cycles after the same release as the segment count, and the end of an
+    initialization or update only for segments that are not frozen."""
+    engine = run.engine
+
+    def epoch(cycle):
+        return max(r for r in run.releases if r <= cycle)
+
+    def frozen(cycle):
+        value = 0
+        for beat_cycle in sorted(run.beats):
+            kind, data = run.beats[beat_cycle]
+            if epoch(cycle) <= beat_cycle < cycle and kind == KIND_CONFIG and data >> 56 == REG_FREEZE:
+                value = data & 1
+        return value
+
+    # A segment in the first ready cycle falls inside the initialization
+    # whatever its length, so it is exempt.
+    idle = [(r + RELEASE_TO_READY + INIT_CYCLES, r) for r in run.releases]
+    done = []
+    for window in engine.windows:
+        if window["state"] == "updated":
+            done.append((window["done"], epoch(window["cycle"])))
+            idle.append((window["cycle"] + run.idle_cycles, epoch(window["cycle"])))
+    conflicts = []
+    for start in run.starts:
+        critical = done if frozen(start) else done + idle
+        for cycle, release in critical:
+            if release == epoch(start) and abs(start - cycle) < MARGIN and start != release + RELEASE_TO_READY:
+                conflicts.append((start, cycle))
+    return conflicts
+
+
+def applied_set(engine, start):
+    for entry in engine.applied:
+        if entry["segment"] == start:
+            return entry["set"]
+    return None
+
+
+def window_states(engine):
+    return [(w["segment"], w["state"]) for w in engine.windows]
+
+
+def outputs_of(engine, start):
+    return {c: v for c, v in engine.outputs.items() if v[0] == 0 and v[3] == start}
+
+
+def passes_input(run, start):
+    """True when every output sample of the segment equals its input sample."""
+    samples = run.inputs[start]
+    beats = outputs_of(run.engine, start)
+    for _, word, index, _ in beats.values():
+        if (signed8(word), signed8(word >> 8)) != (samples[index], samples[index + 1]):
+            return False
+    return bool(beats)
+
+
+# cases
+
+@case
+def workload():
+    """Segments at the system spacing, one update applied, a back-to-back pair."""
+    # The error offset moves the update against the fixed segment grid, so
+    # the first offset from 64 on that keeps the margins is taken.
+    for offset in range(64, 2400, 37):
+        run = workload_run(offset)
+        run.run(600)
+        if not margin_conflicts(run):
+            break
+    engine = finish(run)
+
+    starts = run.starts
+    window = starts[0]
+    first_new = [entry["segment"] for entry in engine.applied if entry["set"] == 1][0]
+    assert window_states(engine)[0] == (window, "updated")
+    assert first_new in starts[:-1] and starts[-1] - starts[-2] == BACK_TO_BACK
+    run.marks = {EVENT_SEGMENT_MARK: starts[-2], EVENT_WINDOW_MARK: window, EVENT_APPLY_MARK: first_new}
+    return run
+
+
+def workload_run(offset):
+    run = new_run(error_offset=offset, step=0, interval=1)
+    # Idle inputs stay at zero here, because this run gives the activity for power.
+    run.quiet = True
+    channel = Channel(101, amplitude=40, echoes=((4, 0.2), (230, 0.3)))
+    run.wait_until(run.init_done() + MARGIN)
+    first = run.segment(channel)
+    for k in range(1, 10):
+        run.wait_until(first + k * SYSTEM_SPACING)
+        run.segment(channel)
+    run.segment(channel)
+    return run
+
+
+@case
+def tail_moves():
+    """Updates move tail slots 33 -> 543 and 543 -> 33 between back-to-back segments."""
+    run = new_run(step=0, interval=1)
+    channel = Channel(11, amplitude=40, echoes=((33, 0.25), (543, 0.4)))
+    run.wait_until(run.init_done() + MARGIN)
+    first_window = run.segment(channel)
+
+    run.wait_until(run.set_done(first_window) - 1000)
+    before_first = run.segment(channel)
+    after_first = run.segment(channel)
+
+    channel.echoes = [(33, 0.1), (543, 0.5)]
+    run.wait_until(run.update_idle(first_window) + MARGIN)
+    second_window = run.segment(channel)
+
+    run.wait_until(run.set_done(second_window) - 1000)
+    before_second = run.segment(channel)
+    after_second = run.segment(channel)
+    run.segment(channel)
+    engine = finish(run)
+
+    assert window_states(engine) == [(first_window, "updated"), (second_window, "updated")]
+    assert applied_set(engine, before_first) == 0 and applied_set(engine, after_first) == 1
+    assert applied_set(engine, before_second) == 1 and applied_set(engine, after_second) == 0
+    first_tail = engine.previous_set[1]
+    second_tail = engine.set_tail
+    assert first_tail[0][0] == 33 and first_tail[1][0] == 543, first_tail
+    assert second_tail[0][0] == 543 and second_tail[1][0] == 33, second_tail
+    return run
+
+
+@case
+def tones():
+    """Tones at every bin of the 64-point transform and full-scale input, flat and through adapted sets."""
+    run = new_run(settings=False)
+    flat = run.segment(Tones(21, amplitude=100, length=124))
+    run.config(REG_STEP, 0)
+
+    channel = Channel(22, amplitude=40, echoes=((2, 0.4), (7, -0.3), (20, 0.2), (100, 0.3)))
+    run.wait_until(run.init_done() + MARGIN)
+    window = run.segment(channel)
+    run.config(REG_FREEZE, 1)
+
+    run.wait_until(run.set_done(window) + MARGIN)
+    starts = [run.segment(Tones(23, amplitude=100, length=124))]
+    starts.append(run.segment(Tones(24, bins=range(32, -1, -1), amplitude=127, length=124)))
+    starts.append(run.segment(Tones(25, bins=(0, 32, 1, 31, 16), amplitude=-128, length=64)))
+
+    # a set with a large gain, then full-scale input through it
+    run.wait_until(run.update_idle(window) + MARGIN)
+    run.config(REG_FREEZE, 0)
+    extreme = run.segment(Gain(26, amplitude=4, gain=30))
+    run.config(REG_FREEZE, 1)
+    run.wait_until(run.set_done(extreme) + MARGIN)
+    saturated = run.segment(Gain(27, amplitude=127, gain=1))
+    engine = finish(run)
+
+    assert passes_input(run, flat)
+    assert window_states(engine) == [(window, "updated"), (extreme, "updated")]
+    assert all(applied_set(engine, start) == 1 for start in starts)
+    assert applied_set(engine, saturated) == 0
+    assert not passes_input(run, starts[0])
+    return run
+
+
+@case
+def reset_traffic():
+    """A minimum reset in mid-traffic after an update; the next segment is flat."""
+    run = new_run(step=0, interval=1)
+    channel = Channel(31, amplitude=40, echoes=((5, 0.3), (90, 0.3)))
+    run.wait_until(run.init_done() + MARGIN)
+    window = run.segment(channel)
+
+    run.wait_until(run.set_done(window) + MARGIN)
+    adapted = run.segment(channel)
+    interrupted = run.segment(channel)
+    reset_at = interrupted + HISTORY_BEATS + 200 * TAKE_SPACING + 2
+    run.reset(MINIMUM_RESET, at=reset_at)
+    after = run.segment(channel)
+    run.config(REG_STATUS, 0)
+    engine = finish(run)
+
+    assert applied_set(engine, adapted) == 1 and applied_set(engine, interrupted) == 1
+    assert not passes_input(run, adapted)
+    assert applied_set(engine, after) == 0 and passes_input(run, after)
+    assert after == reset_at + MINIMUM_RESET + RELEASE_TO_READY
+    return run
+
+
+@case
+def reset_errors():
+    """Error offset 3,000: a window skipped while one waits, and a reset with errors in flight."""
+    offset = 3000
+    run = new_run(error_offset=offset, step=1, interval=1)
+    channel = Channel(41, amplitude=40, echoes=((3, 0.2), (300, 0.35)))
+    run.wait_until(run.init_done() + MARGIN)
+    first_window = run.segment(channel)
+    run.wait_until(first_window + SYSTEM_SPACING)
+    skipped = run.segment(channel)
+
+    run.wait_until(run.set_done(first_window) + MARGIN)
+    interrupted = run.segment(channel)
+    reset_at = interrupted + HISTORY_BEATS + 300 * TAKE_SPACING + 1
+    run.reset(MINIMUM_RESET, at=reset_at)
+    run.config(REG_OFFSET, offset)
+    run.config(REG_STEP, 1)
+
+    run.wait_until(run.init_done() + MARGIN)
+    second_window = run.segment(channel)
+    run.wait_until(second_window + SYSTEM_SPACING)
+    run.segment(channel)
+    run.wait_until(run.set_done(second_window) + MARGIN)
+    adapted = run.segment(channel)
+    engine = finish(run)
+
+    assert window_states(engine) == [(first_window, "updated"), (second_window, "updated")]
+    assert skipped > first_window and applied_set(engine, skipped) == 0
+    assert applied_set(engine, interrupted) == 1 and applied_set(engine, adapted) == 1
+    assert reset_at < interrupted + HISTORY_BEATS + LATENCY + offset + 2 * NEW_BEATS
+    assert second_window < reset_at + offset
+    return run
+
+
+@case
+def tap_enables():
+    """Tap enables changed by configuration beats between back-to-back segments."""
+    run = new_run(error_offset=1, offset_value=0, step=0, interval=1)
+    channel = Channel(51, amplitude=40, echoes=((60, 0.3), (201, -0.25), (410, 0.2), (480, 0.15)))
+    run.wait_until(run.init_done() + MARGIN)
+    window = run.segment(channel)
+    run.config(REG_FREEZE, 1)
+
+    run.wait_until(run.set_done(window) + MARGIN)
+    starts = [run.segment(channel)]
+    for enables in (0b0101, 0b1010, 0b0000, 0b1111):
+        run.config(REG_ENABLES, enables)
+        starts.append(run.segment(channel))
+    engine = finish(run)
+
+    assert window_states(engine) == [(window, "updated")]
+    assert all(applied_set(engine, start) == 1 for start in starts)
+    assert all(weight != 0 for _, weight in engine.set_tail)
+    return run
+
+
+@case
+def underrun_update():
+    """Aborts before the first block of the first segments after a completed
+    update. The update's tail pick has to break ties."""
+    run = new_run(step=0, interval=1)
+    channel = Channel(61, amplitude=40, echoes=((6, 0.25), (77, 0.3)))
+    run.wait_until(run.init_done() + MARGIN)
+    window = run.segment(Periodic(62))
+
+    run.wait_until(run.set_done(window) + MARGIN)
+    underrun = run.segment(channel, hole_at=2)
+    protocol = run.segment(channel, bad_kind_at=(3, KIND_HISTORY))
+    adapted = run.segment(channel)
+    late = run.segment(channel, hole_at=301)
+    engine = finish(run)
+
+    assert window_states(engine) == [(window, "updated")]
+    assert applied_set(engine, underrun) is None and applied_set(engine, protocol) is None
+    assert applied_set(engine, adapted) == 1 and applied_set(engine, late) == 1
+    assert engine.set_tail == [(40, engine.set_tail[0][1]), (104, engine.set_tail[0][1]),
+                               (168, engine.set_tail[0][1]), (232, engine.set_tail[0][1])]
+    assert engine.set_tail[0][1] != 0
+    return run
+
+
+@case
+def freeze():
+    """Freeze stops captures while an update already running completes and applies."""
+    offset = 1500
+    run = new_run(error_offset=offset, step=0, interval=1)
+    channel = Channel(71, amplitude=40, echoes=((4, -0.2), (140, 0.3), (350, -0.2)))
+    run.wait_until(run.init_done() + MARGIN)
+    window = run.segment(channel)
+    # the update starts at the window's last error beat, after these beats
+    run.config(REG_ENABLES, 0b0110)
+    run.config(REG_STEP, 2)
+    run.config(REG_FREEZE, 1)
+    run.config(REG_STATUS, 0)
+
+    frozen = [run.segment(channel)]
+    run.wait_until(run.set_done(window) - 1000)
+    frozen.append(run.segment(channel))
+    frozen.append(run.segment(channel))
+    run.wait_until(run.update_idle(window) + MARGIN)
+    frozen.append(run.segment(channel))
+    run.config(REG_STATUS, 0)
+    run.config(REG_FREEZE, 0)
+    run.config(REG_ENABLES, 0b1111)
+
+    second_window = run.segment(channel)
+    run.wait_until(run.set_done(second_window) + MARGIN)
+    adapted = run.segment(channel)
+    engine = finish(run)
+
+    assert window_states(engine) == [(window, "updated"), (second_window, "updated")]
+    assert [applied_set(engine, s) for s in frozen] == [0, 0, 1, 1]
+    assert applied_set(engine, adapted) == 0
+    assert not any(e[2] == "skipped" for e in engine.log if window < e[0] < second_window)
+    return run
+
+
+@case
+def discard():
+    """Windows discarded by a missing error beat or an abort, then one captured."""
+    run = new_run(step=0, interval=0)
+    channel = Channel(81, amplitude=40, echoes=((2, 0.2), (500, 0.3)))
+    run.wait_until(run.init_done() + MARGIN)
+    windows = []
+    for missing in (300, 0, 511, None):
+        start = run.segment(channel)
+        if missing is not None:
+            run.error_drop.add(run.last_error(start) - 511 + missing)
+        windows.append(start)
+        if missing == 0:
+            aborted = run.segment(channel, hole_at=100)
+        run.wait_until(start + SYSTEM_SPACING)
+    run.wait_until(run.set_done(windows[-1]) + MARGIN)
+    adapted = run.segment(channel)
+    engine = finish(run)
+
+    states = window_states(engine)
+    assert states == [(windows[0], "discarded"), (windows[1], "discarded"), (aborted, "discarded"),
+                      (windows[2], "discarded"), (windows[3], "updated")], states
+    assert applied_set(engine, adapted) == 1
+    return run
+
+
+@case
+def protocol():
+    """Underruns and protocol errors at every place, configuration and status packets."""
+    run = new_run(step=3, interval=4095)
+    channel = Channel(91, amplitude=40, echoes=((12, 0.3),))
+    run.raw_beat(KIND_INVALID, 0x0123456789ABCDEF)
+    run.raw_beat(KIND_NEW, 0x0102030405060708)
+    run.config(REG_STATUS, 0)
+    run.wait_until(run.init_done() + MARGIN)
+    run.segment(channel, history_bad_at=(30, KIND_NEW))
+    run.segment(channel, history_bad_at=(71, KIND_CONFIG))
+    run.segment(channel, history_bad_at=(10, KIND_INVALID))
+    run.segment(channel, bad_kind_at=(0, KIND_HISTORY))
+    run.segment(channel, bad_kind_at=(9, KIND_CONFIG))
+    run.segment(channel, bad_kind_at=(20, KIND_INVALID))
+    run.segment(channel, hole_at=0)
+    run.segment(channel, hole_at=13, early=True)
+    run.idle(200)
+    complete = run.segment(channel, early=True)
+    # a packet that has to wait for the end of the previous segment's outputs
+    run.raw_beat(KIND_INVALID, 0)
+    run.segment(channel)
+    run.idle(300)
+
+    for address, value in ((REG_STEP, 0x17), (REG_INTERVAL, 0xFFFFFFFF), (REG_FREEZE, 0xFFFFFFFF),
+                           (REG_ENABLES, 0xFFFFFFFA), (REG_OFFSET, 100), (0x07, 0xFFFFFFFF), (0x00, 0),
+                           (REG_STATUS, 0)):
+        run.config(address, value)
+    run.idle(20)
+    run.config(REG_FREEZE, 0)
+    run.config(REG_STATUS, 0)
+    run.idle(20)
+    # events in successive cycles, and the protocol counter up to its limit
+    for k in range(300):
+        run.raw_beat(KIND_INVALID if k % 2 else KIND_NEW, k)
+    run.idle(40)
+    run.config(REG_STATUS, 0)
+    run.idle(20)
+    run.segment(channel)
+    engine = finish(run)
+
+    assert applied_set(engine, complete) == 0
+    assert engine.counts["protocol"] == 255
+    assert engine.counts["underrun"] == 2
+    return run
+
+
+@case
+def reset_phases():
+    """Minimum resets in every phase of a segment, of a packet and of an update."""
+    run = new_run(settings=False)
+    channel = Channel(111, amplitude=40, echoes=((8, 0.3), (260, 0.25)))
+
+    start = run.segment(channel)
+    run.reset(MINIMUM_RESET, at=start + 10)
+    start = run.segment(channel)
+    run.reset(MINIMUM_RESET, at=start + HISTORY_BEATS + 50 * TAKE_SPACING)
+    start = run.segment(channel)
+    run.reset(MINIMUM_RESET, at=start + HISTORY_BEATS + 100 * TAKE_SPACING - 1)
+    start = run.segment(channel)
+    run.reset(MINIMUM_RESET, at=start + BACK_TO_BACK + 50)
+
+    request = run.cycle
+    run.config(REG_STATUS, 0)
+    run.reset(MINIMUM_RESET, at=request + 4)
+    run.config(REG_STEP, 0)
+    run.reset(MINIMUM_RESET)
+    run.config(REG_STEP, 0)
+    run.reset(100)
+    run.config(REG_STEP, 0)
+
+    run.wait_until(run.init_done() + MARGIN)
+    window = run.segment(channel)
+    run.reset(MINIMUM_RESET, at=run.last_error(window) + 5000)
+    flat = run.segment(channel)
+    run.wait_until(run.set_done(window) + MARGIN)
+    later = run.segment(channel)
+    engine = finish(run)
+
+    assert window_states(engine)[0] == (window, "updated")
+    assert passes_input(run, flat) and passes_input(run, later)
+    assert applied_set(engine, later) == 0
+    return run
+
+
+@case
+def mixed():
+    """Random traffic: gaps, aborts, resets, configuration, status requests and updates."""
+    rng = random.Random(12)
+    actions = []
+    delays = {}
+    for _ in range(60):
+        run = mixed_run(rng, actions, delays, 46000)
+        engine = run.run(600)
+        conflicts = margin_conflicts(run)
+        if not conflicts:
+            break
+        start, cycle = min(conflicts)
+        index = run.segment_actions[start]
+        delays[index] = delays.get(index, 0) + cycle + MARGIN - start
+    engine = finish(run)
+    assert sum(1 for w in engine.windows if w["state"] == "updated") >= 2
+    assert len(run.releases) >= 2
+    return run
+
+
+def mixed_run(rng, actions, delays, length):
+    """Builds the random case from its action list, drawing new actions
+    until it is `length` cycles long. Delays push a segment clear of the
+    cycles that margin_conflicts finds."""
+    run = new_run(step=1, interval=2)
+    run.segment_actions = {}
+    channel = Channel(121, amplitude=40, echoes=((3, 0.2), (45, -0.25), (333, 0.3)))
+    run.wait_until(run.init_done() + MARGIN)
+    index = 0
+    while index < len(actions) or run.cycle < length:
+        if index == len(actions):
+            actions.append(draw_action(rng, index % 16 == 15))
+        action, options = actions[index]
+        run.idle(delays.get(index, 0))
+        if action == "segment":
+            run.segment_actions[run.cycle] = index
+            run.segment(channel, **options)
+        elif action == "reset":
+            run.segment_actions[run.cycle] = index
+            start = run.segment(channel)
+            run.reset(MINIMUM_RESET, at=start + options["at"])
+        elif action == "config":
+            run.config(*options)
+        elif action == "beat":
+            run.raw_beat(*options)
+        else:
+            run.idle(options)
+        index += 1
+    return run
+
+
+def draw_action(rng, reset):
+    if reset:
+        return "reset", dict(at=rng.randrange(1, BACK_TO_BACK + 200))
+    choice = rng.random()
+    if choice < 0.52:
+        return "segment", dict(early=rng.random() < 0.3)
+    if choice < 0.62:
+        return "segment", dict(hole_at=rng.randrange(NEW_BEATS))
+    if choice < 0.69:
+        return "segment", dict(bad_kind_at=(rng.randrange(NEW_BEATS), rng.choice((0, 2, 3))))
+    if choice < 0.73:
+        return "segment", dict(history_bad_at=(rng.randrange(1, HISTORY_BEATS), rng.choice((1, 2, 3))))
+    if choice < 0.86:
+        address = rng.choice((REG_STEP, REG_ENABLES, REG_STATUS, REG_STATUS))
+        value = {REG_STEP: rng.randrange(4), REG_ENABLES: rng.randrange(16)}.get(address, 0)
+        return "config", (address, value)
+    if choice < 0.90:
+        return "beat", (rng.choice((KIND_NEW, KIND_INVALID)), rng.getrandbits(64))
+    return "idle", rng.choice((1, 50, 224, 900))
+
+
+# vector files
+
+def header(name, columns):
+    return ["// Generated by tests/cases/generate.py from the reference model (case %s); do not edit." % name,
+            "// " + columns]
+
+
+def write(name, run):
+    engine = run.engine
+    folder = os.path.join(HERE, name)
+    os.makedirs(folder, exist_ok=True)
+
+    stimulus = header(name, "cycle_kind_data: a beat offered with in_valid high")
+    for cycle in sorted(run.beats):
+        kind, data = run.beats[cycle]
+        stimulus.append("%06x_%x_%016x" % (cycle, kind, data))
+    assert len(stimulus) - 2 < STIMULUS_SIZE
+
+    ready = header(name, "cycle_value: in_ready from this cycle on")
+    level = None
+    for cycle in range(run.total):
+        value = 1 if engine.ready.get(cycle, False) else 0
+        if value != level:
+            ready.append("%06x_%x" % (cycle, value))
+            level = value
+    assert len(ready) - 2 < READY_SIZE
+
+    expect = header(name, "cycle_status_segment_index_data_desired: one output beat")
+    for cycle in sorted(engine.outputs):
+        status, word, index, start = engine.outputs[cycle]
+        if status:
+            expect.append("%06x_1_000000_000_%04x_0000" % (cycle, word))
+        else:
+            desired = run.desired[start]
+            pair = (desired[index] & 0xFF) | (desired[index + 1] & 0xFF) << 8
+            expect.append("%06x_0_%06x_%03x_%04x_%04x" % (cycle, start, index, word, pair))
+    assert len(expect) - 2 < EXPECT_SIZE
+
+    events = []
+    level = 1
+    for cycle in range(run.total):
+        value = 0 if cycle in run.reset_low else 1
+        if value != level or cycle == 0:
+            events.append((cycle, EVENT_RESET, value))
+            level = value
+    events += [(cycle, EVENT_ERROR_DROP, 0) for cycle in sorted(run.error_drop)]
+    first_reset = min(run.reset_low)
+    events.append((first_reset + RESET_TO_READY_LOW, EVENT_CHECK_FROM, 0))
+    events.append((0, EVENT_ERROR_OFFSET, run.error_offset))
+    if run.quiet:
+        events.append((0, EVENT_QUIET, 1))
+    for code, cycle in run.marks.items():
+        events.append((cycle, code, 0))
+    events.append((run.total, EVENT_END, 0))
+    assert len(events) < EVENT_SIZE and run.total < LAST_CYCLE and run.error_offset < RING_SIZE // 2
+    lines = header(name, "cycle_code_value: reset level, dropped error beat, marks and settings")
+    lines += ["%06x_%02x_%08x" % event for event in sorted(events)]
+
+    sentinel = {"stimulus": "%06x_0_%016x" % (LAST_CYCLE, 0), "ready": "%06x_0" % LAST_CYCLE,
+                "expect": "%06x_0_000000_000_0000_0000" % LAST_CYCLE, "events": "%06x_00_%08x" % (LAST_CYCLE, 0)}
+    for file_name, rows in (("stimulus", stimulus), ("ready", ready), ("expect", expect), ("events", lines)):
+        with open(os.path.join(folder, file_name + ".hex"), "w") as out:
+            out.write("\n".join(rows + [sentinel[file_name]]) + "\n")
+
+    data_beats = sum(1 for v in engine.outputs.values() if v[0] == 0)
+    status_beats = len(engine.outputs) - data_beats
+    return "%-16s %7d cycles %6d data beats %4d status beats %5d offered beats" % (
+        name, run.total, data_beats, status_beats, len(run.beats))
+
+
+def build(name):
+    return write(name, CASES[name]())
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("cases", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("--jobs", type=int, default=4)
+    arguments = parser.parse_args()
+    names = arguments.cases or list(CASES)
+    unknown = [name for name in names if name not in CASES]
+    if unknown:
+        parser.error("unknown case: " + ", ".join(unknown))
+    with multiprocessing.Pool(min(arguments.jobs, len(names))) as pool:
+        for line in pool.imap(build, names):
+            print(line)
+
+
+if __name__ == "__main__":
+    main()
