@@ -26,7 +26,7 @@ that covers it. Runs are the top-level testbench's (``+test=NAME``).
      - blocker
      - Sets apply at block 0 of a segment only, so a tap's delay is constant
        within a segment and its last read is its highest pending address.
-     - ``delays``: delay moves 33 to 543 and 543 to 33 across back-to-back
+     - ``tail_moves``: delay moves 33 to 543 and 543 to 33 across back-to-back
        segments, bit-exact
    * - R2
      - The active bin bank is clocked only through gates whose enables reset
@@ -35,7 +35,7 @@ that covers it. Runs are the top-level testbench's (``+test=NAME``).
      - serious
      - Every gate enable includes the reset; the bank resets to 1.0 and the
        tail weights to 0.
-     - ``reset``: reset in mid-traffic after an update, then flat outputs;
+     - ``reset_traffic``: reset in mid-traffic after an update, then outputs equal to the inputs;
        gate-level simulation from random and all-ones starts
    * - R3
      - Settings applied at the next segment's first history beat reach the
@@ -44,7 +44,7 @@ that covers it. Runs are the top-level testbench's (``+test=NAME``).
      - serious
      - Tap enables, set number and sequence number are sampled at the first
        history beat and travel with the segment's blocks.
-     - ``config``: tap enables changed between back-to-back segments
+     - ``tap_enables``: tap enables changed between back-to-back segments
    * - R4
      - A set completes, block b is tagged, and an underrun aborts the segment
        inside b; the tail never sees b and the shadow stays locked until
@@ -52,7 +52,7 @@ that covers it. Runs are the top-level testbench's (``+test=NAME``).
      - serious
      - Each unit switches at the first block whose set number differs from
        its active one.
-     - ``errors``: an underrun before the first block completes, in the
+     - ``underrun_update``: an underrun and a protocol error before the first block completes, in the
        first segment after an update
    * - R5
      - With a downstream offset above about 224 cycles, error beats for
@@ -61,7 +61,7 @@ that covers it. Runs are the top-level testbench's (``+test=NAME``).
      - serious
      - D is a configuration register; a window's errors are taken exactly D
        cycles after its outputs and all other error beats are ignored.
-     - ``reset``: reset in mid-traffic with error beats in flight, then a
+     - ``reset_errors``: reset in mid-traffic with error beats in flight, then a
        capture and an update
    * - R6
      - The slot holding Z0 and Z16 yields X0, X32 and X16, so 33 bin
@@ -69,13 +69,13 @@ that covers it. Runs are the top-level testbench's (``+test=NAME``).
      - serious
      - H0 and H32 are real; that slot's first lane forms X0 H0 and X32 H32 as
        two real products.
-     - ``bins``: tones at every bin including DC and Nyquist through a
+     - ``tones``: tones at every bin including DC and Nyquist through a
        non-flat set, bit-exact
    * - R7
      - One tail multiplier per tap where two products a cycle are needed.
      - minor
      - Two 8 x 12 multipliers per tap.
-     - every run with a tail set: both lanes compared bit for bit
+     - ``tail_moves`` and every run with a tail set: both lanes compared bit for bit
    * - R8
      - The block-boundary wait was budgeted at 100 cycles; with sets at
        segment starts and 2,341-cycle spacing it is up to about 2,420.
@@ -102,7 +102,8 @@ that covers it. Runs are the top-level testbench's (``+test=NAME``).
        elsewhere), so an unapplied tap restarts from zero at every update.
      - ``tests/model/unapplied_taps.py`` (ten updates: picks settle, peak
        response 1.7; without the write-back the picks swap and the peak
-       reaches 4.1); ``adapt``: repeated updates with five reflections
+       reaches 4.1); the adaptation unit's own bench compares the
+       write-back bit for bit
    * - N2
      - N = 1, D = 3,000 and segments every 2,341 cycles: window B falls due
        while window A still waits for its errors and overwrites A's inputs
@@ -112,5 +113,5 @@ that covers it. Runs are the top-level testbench's (``+test=NAME``).
      - The capture memory is reserved from a window's first history beat
        until its update and write-back end or it is discarded; windows due
        meanwhile are skipped and counted.
-     - ``adapt``: D = 3,000 at the system's spacing, the second window
-       skipped and the update bit-exact
+     - ``reset_errors``: D = 3,000 at the system's spacing, the second
+       window skipped and the first window's update bit-exact
