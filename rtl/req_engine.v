@@ -1,6 +1,6 @@
 // Sparse reflection equalizer engine, top level
 module req_engine #(
-  parameter TAIL_TAPS = 4
+  parameter TAIL_TAPS = 2
 ) (
   input  wire        clk,
   input  wire        rst_n,

@@ -16,7 +16,7 @@ from engine import (KIND_HISTORY, KIND_NEW, KIND_CONFIG, NEW_BEATS, HISTORY_BEAT
                     LATENCY, TAKE_SPACING, signed8)
 from scenario import Scenario, Channel, Tones, Gain, Periodic
 
-TAIL_TAPS = 4
+TAIL_TAPS = 2
 MINIMUM_RESET = 16
 MARGIN = 300
 SYSTEM_SPACING = 2341
@@ -340,8 +340,8 @@ def underrun_update():
     assert window_states(engine) == [(window, "updated")]
     assert applied_set(engine, underrun) is None and applied_set(engine, protocol) is None
     assert applied_set(engine, adapted) == 1 and applied_set(engine, late) == 1
-    assert engine.set_tail == [(40, engine.set_tail[0][1]), (104, engine.set_tail[0][1]),
-                               (168, engine.set_tail[0][1]), (232, engine.set_tail[0][1])]
+    tied = [(delay, engine.set_tail[0][1]) for delay in (40, 104, 168, 232, 296, 360)]
+    assert engine.set_tail == tied[:TAIL_TAPS]
     assert engine.set_tail[0][1] != 0
     return run
 
