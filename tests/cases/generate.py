@@ -520,7 +520,8 @@ def mixed_run(rng, actions, delays, length):
     cycles that margin_conflicts finds."""
     run = new_run(step=1, interval=2)
     run.segment_actions = {}
-    channel = Channel(121, amplitude=40, echoes=((3, 0.2), (45, -0.25), (333, 0.3)))
+    # three tail reflections for two tail slots, so one is never applied
+    channel = Channel(121, amplitude=40, echoes=((3, 0.2), (45, -0.25), (190, 0.12), (333, 0.3)))
     run.wait_until(run.init_done() + MARGIN)
     index = 0
     while index < len(actions) or run.cycle < length:
