@@ -1,0 +1,107 @@
+# req_engine: synthesis, layout through placement, and the checks
+
+TOP         := req_engine
+TAIL_TAPS   ?= $(shell sed -n 's/.*parameter *TAIL_TAPS *= *\([0-9]*\).*/\1/p' rtl/req_engine.v | head -1)
+THREADS     ?= 8
+BUILD       := build
+STAMPS      := $(BUILD)/stamps
+SYNTH_DIR   := $(BUILD)/synth
+FLOW_WORK   := $(BUILD)/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/base
+FLOW_LOGS   := $(FLOW_WORK)/logs/asap7/$(TOP)/base
+FLOW_HOME   ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+FUNC_SDC    := constraints/req_engine_func.sdc
+SIGNOFF     := signoff/req_engine.toml
+
+RTL_FILES   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+comma := ,
+space := $(subst ,, )
+
+.PHONY: all synth floorplan place eqcheck early check-floorplan check-vt check-own-fails signoff-design check clean FORCE
+all: place
+
+# Content stamps
+# A stage reruns only when the bytes of its inputs change; a stamp keeps its
+# date while its inputs hash the same.
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ echo "$(1)"; cat $(filter-out FORCE,$^); } | sha256sum > $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; echo "$(@F): inputs changed"; fi
+endef
+
+# Synthesis
+SYNTH_VTS := L SL
+TAP_CELL  := TAPCELL_ASAP7_75t_L
+EQ_LIBS   := $(foreach vt,$(SYNTH_VTS),$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*)))
+MEMORY_LIBS := $(foreach m,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+$(STAMPS)/synth.sha: $(RTL_FILES) tools/synth.tcl $(FUNC_SDC) FORCE
+	$(call stamp,$(RTL_FILES) $(TAIL_TAPS) $(SYNTH_VTS))
+
+synth: $(SYNTH_DIR)/$(TOP).v
+
+include tools/tools.mk
+
+# Layout settings
+# The platform sets its own list of barred cells, so ours goes on the command line.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFL* DHL* DLL*
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) FLOW_VARIANT=base \
+  NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_DIR)/$(TOP).v \
+  DONT_USE_CELLS="$(DONT_USE)" LAYOUT_SCAN_FREE=1 $(LAYOUT_ARGS)
+
+FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/scan_swap.tcl \
+  flow/tapcell.tcl flow/pdn.tcl flow/floorplan_def.tcl $(FUNC_SDC)
+PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl flow/band_release.tcl flow/place_report.tcl
+
+$(STAMPS)/floorplan.sha: $(SYNTH_DIR)/$(TOP).v $(FLOORPLAN_INPUTS) FORCE
+	$(call stamp,$(DONT_USE) $(THREADS))
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
+	rm -f $(FLOW_RESULTS)/[123]_* $(FLOW_LOGS)/[123]_*
+	$(FLOW) do-yosys do-1_synth do-floorplan
+	$(call layout_log_check,$(FLOW_LOGS)/2_*.log)
+
+$(STAMPS)/place.sha: $(FLOW_RESULTS)/2_floorplan.odb $(PLACE_INPUTS) FORCE
+	$(call stamp,$(DONT_USE) $(THREADS))
+
+$(FLOW_RESULTS)/3_place.odb: $(STAMPS)/place.sha
+	rm -f $(FLOW_RESULTS)/3_* $(FLOW_LOGS)/3_*
+	$(FLOW) do-place
+	$(call layout_log_check,$(FLOW_LOGS)/3_*.log)
+	grep -h "FLW-0937\|Scan flops\|FLW-0921" $(FLOW_LOGS)/*.log | sort -u
+
+$(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/3_place.v: $(FLOW_RESULTS)/3_place.odb
+
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+place: $(FLOW_RESULTS)/3_place.odb
+
+# Equivalence of the placed netlist with the RTL
+eqcheck: $(EQ_DIR)/pass
+
+# Constraints and taps on the placed layout
+early: $(FLOW_RESULTS)/3_place.def
+	signoff run $(SIGNOFF) --early $< --out $(BUILD)/signoff/early
+
+# Own checks
+check-floorplan: $(FLOW_RESULTS)/3_place.def
+	FLOORPLAN_DEF=$< FLOW_CONFIG=flow/config.mk openroad -exit -no_splash scripts/check_floorplan.tcl
+
+check-vt: $(FLOW_RESULTS)/3_place.def
+	python3 scripts/check_vt_share.py $<
+
+# Each own check must fail on its bad case
+check-own-fails:
+	! FLOORPLAN_DEF=tests/checks/bad_floorplan.def FLOW_CONFIG=flow/config.mk openroad -exit -no_splash scripts/check_floorplan.tcl
+	! python3 scripts/check_vt_share.py tests/checks/slvt_heavy.def
+	@echo "the own checks fail on their bad cases"
+
+signoff-design:
+	signoff run $(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/design
+
+check: signoff-design place eqcheck early check-floorplan check-vt
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(STAMPS) $(BUILD)/eqcheck $(BUILD)/signoff

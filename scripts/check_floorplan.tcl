@@ -1,0 +1,276 @@
+# Holds a placed DEF and the layout settings to the floorplan and scan targets.
+# FLOORPLAN_DEF names the DEF and FLOW_CONFIG the layout settings.
+
+set platform /opt/orfs/flow/platforms/asap7
+set failures 0
+proc fail {text} {
+  global failures
+  puts "FAIL $text"
+  incr failures
+}
+
+# Layout settings
+set settings {}
+set config [open $::env(FLOW_CONFIG)]
+foreach line [split [read $config] "\n"] {
+  if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> key value]} {
+    dict set settings $key $value
+  }
+}
+close $config
+
+# Target figures
+set utilization_max 0.60
+set band_density_max 0.67
+set chain_spread_max 0.05
+set clock_corner_share 0.10
+
+# Design
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {L SL R} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach memory {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
+  read_lef $platform/lef/$memory.lef
+}
+read_def $::env(FLOORPLAN_DEF)
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [expr {[$die dx] / $dbu}]
+set die_height [expr {[$die dy] / $dbu}]
+
+# Outline
+set ratio [expr {$die_width / $die_height}]
+if {abs($ratio - 2.0) > 0.05} {
+  fail "outline is [format %.1f $die_width] x [format %.1f $die_height] um, not 2:1 with the long side east-west"
+}
+
+# Utilization and keep-outs
+set halo_x [expr {round([dict get $settings MACRO_ROWS_HALO_X] * $dbu)}]
+set halo_y [expr {round([dict get $settings MACRO_ROWS_HALO_Y] * $dbu)}]
+set memories {}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+  if {[$master getType] eq "BLOCK"} {
+    lappend memories $inst
+  } elseif {[string match FILL* [$master getName]] || [string match DECAP* [$master getName]]} {
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+}
+set core_area [expr {[$core dx] * [$core dy] / $dbu / $dbu}]
+set utilization [expr {$cell_area / $core_area}]
+puts "utilization [format %.1f [expr {100 * $utilization}]]% of [format %.0f $core_area] um2, memories included"
+if {$utilization > $utilization_max} {
+  fail "utilization [format %.1f [expr {100 * $utilization}]]% is over [expr {100 * $utilization_max}]%"
+}
+
+set centre_left 1e12
+set centre_right 0
+foreach memory $memories {
+  set name [$memory getName]
+  set box [$memory getBBox]
+  if {[$memory getOrient] ni {R0 MY}} {
+    fail "memory $name is turned [$memory getOrient]"
+  }
+  if {[$memory getPlacementStatus] ni {FIRM LOCKED}} {
+    fail "memory $name is not fixed"
+  }
+  if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+    fail "memory $name lies outside the core"
+  }
+  if {[$box yMax] != [$core yMax]} {
+    fail "memory $name is not on the north edge"
+  }
+  # Pins are on the west side of the master, so R0 faces west and MY east.
+  set facing [expr {[$memory getOrient] eq "R0" ? "west" : "east"}]
+  set probe [expr {$facing eq "west" ? [$box xMin] - round(5 * $dbu) : [$box xMax] + round(5 * $dbu)}]
+  foreach other $memories {
+    set them [$other getBBox]
+    if {$other ne $memory && $probe > [$them xMin] && $probe < [$them xMax] && [$them yMin] < [$box yMax] && [$box yMin] < [$them yMax]} {
+      fail "memory $name faces [$other getName] with its pins"
+    }
+  }
+  if {[string match fakeram* [[$memory getMaster] getName]]} {
+    set centre_left [expr {min($centre_left, [$box xMin])}]
+    set centre_right [expr {max($centre_right, [$box xMax])}]
+  }
+  set keepout [odb::Rect]
+  $keepout init [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} continue
+    set cell [$inst getBBox]
+    if {[$cell xMin] < [$keepout xMax] && [$keepout xMin] < [$cell xMax] && [$cell yMin] < [$keepout yMax] && [$keepout yMin] < [$cell yMax]} {
+      fail "cell [$inst getName] lies in the keep-out of $name"
+      break
+    }
+  }
+}
+
+# Bin stage band under the centre memories
+set band_top [expr {[$core yMax] - round(84.0 * $dbu)}]
+set band_area [expr {($centre_right - $centre_left) * ($band_top - [$core yMin]) / $dbu / $dbu}]
+set band_cells 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "BLOCK"} continue
+  lassign [$inst getLocation] x y
+  if {$x >= $centre_left && $x < $centre_right && $y < $band_top} {
+    set band_cells [expr {$band_cells + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+set band_density [expr {$band_cells / $band_area}]
+puts "bin stage band density [format %.1f [expr {100 * $band_density}]]%"
+if {$band_density > $band_density_max} {
+  fail "the band under the centre memories is [format %.1f [expr {100 * $band_density}]]% full"
+}
+
+# Pin sides
+set sides {
+  west  {in_valid in_kind* in_data* in_ready}
+  east  {out_valid out_status out_data*}
+  north {err_valid err_data*}
+  south {clk rst_n scan_en scan_in* scan_out*}
+}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set box [$bterm getBBox]
+  set side unplaced
+  if {[$box xMin] <= [$die xMin]} {
+    set side west
+  } elseif {[$box xMax] >= [$die xMax]} {
+    set side east
+  } elseif {[$box yMin] <= [$die yMin]} {
+    set side south
+  } elseif {[$box yMax] >= [$die yMax]} {
+    set side north
+  }
+  set wanted ""
+  dict for {edge patterns} $sides {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set wanted $edge
+      }
+    }
+  }
+  if {$side ne $wanted} {
+    fail "pin $name is on the $side side, not $wanted"
+  }
+  foreach pin [$bterm getBPins] {
+    foreach shape [$pin getBoxes] {
+      set layer [[$shape getTechLayer] getName]
+      if {$layer ni {M4 M5}} {
+        fail "pin $name is on $layer"
+      }
+    }
+  }
+}
+set clock_box [[$block findBTerm clk] getBBox]
+if {[$clock_box xMax] - [$die xMin] > $clock_corner_share * [$die dx]} {
+  fail "clk is not at the west end of the south edge"
+}
+
+# Routing layers
+if {[dict get $settings MAX_ROUTING_LAYER] ne "M7" || [dict get $settings MIN_ROUTING_LAYER] ne "M2"} {
+  fail "signals route on [dict get $settings MIN_ROUTING_LAYER] to [dict get $settings MAX_ROUTING_LAYER], not M2 to M7"
+}
+foreach net [$block getNets] {
+  set supply [expr {[$net getSigType] in {POWER GROUND}}]
+  foreach wire [$net getSWires] {
+    foreach shape [$wire getWires] {
+      if {[$shape isVia]} continue
+      set layer [[$shape getTechLayer] getName]
+      if {!$supply && $layer in {M8 M9}} {
+        fail "signal net [$net getName] has a wire on $layer"
+      }
+    }
+  }
+  if {$supply} {
+    foreach bterm [$net getBTerms] {
+      foreach pin [$bterm getBPins] {
+        foreach shape [$pin getBoxes] {
+          if {[[$shape getTechLayer] getName] ne "M9"} {
+            fail "supply pin [$bterm getName] is on [[$shape getTechLayer] getName]"
+          }
+        }
+      }
+    }
+  }
+}
+
+# Scan chains
+# From each scan_in to SI, then QN to the next SI, to scan_out. Repair may put
+# buffers or inverters on the way, which a chain passes through.
+proc follow {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend found $inst
+    } elseif {[string match BUF* $master] || [string match INV* $master]} {
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL"} {
+        lappend found {*}[follow $out]
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      lappend found [$bterm getName]
+    }
+  }
+  return $found
+}
+
+set chains [dict get $settings SCAN_CHAINS]
+set scan_flops [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] SDFH*]]
+set plain_flops [llength [lsearch -all -regexp [lmap inst [$block getInsts] {[$inst getMaster] getName}] {^DFF(HQN|HQ|L)}]]
+if {$plain_flops} {
+  fail "$plain_flops rising-edge flops have no scan"
+}
+set lengths {}
+set on_chains 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    fail "scan_in\[$chain\] is missing"
+    continue
+  }
+  set next [follow [$port getNet]]
+  set length 0
+  while {[llength $next] == 1 && [string match "scan_out*" [lindex $next 0]] == 0} {
+    set flop [lindex $next 0]
+    incr length
+    set next [follow [[$flop findITerm QN] getNet]]
+    if {$length > $scan_flops} break
+  }
+  if {[llength $next] != 1 || [lindex $next 0] ne "scan_out\[$chain\]"} {
+    fail "chain $chain breaks after $length flops (next: $next)"
+  }
+  lappend lengths $length
+  incr on_chains $length
+}
+puts "scan chains: $lengths of $scan_flops scan flops"
+if {$on_chains != $scan_flops} {
+  fail "[expr {$scan_flops - $on_chains}] scan flops are on no chain"
+}
+if {[llength $lengths] == $chains} {
+  set longest [tcl::mathfunc::max {*}$lengths]
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  if {$longest - $shortest > $chain_spread_max * $longest} {
+    fail "chain lengths run from $shortest to $longest"
+  }
+}
+
+if {$failures} {
+  puts "floorplan check: $failures failures"
+  exit 1
+}
+puts "floorplan check: pass"
