@@ -49,7 +49,7 @@ set_timing_derate -late 1.10 -cell_delay
 # The clock gates are instantiated; keep them even where an enable is constant.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
-synthesize -stages $out/stages
+synthesize -effort high -stages $out/stages
 
 report_results > $out/results.txt
 report_cell_usage > $out/cells.txt
