@@ -13,8 +13,11 @@ inputs with the errors that the downstream equalizer returns for them, runs a
 normalized LMS update on a 1,024-point response, and produces a new
 coefficient set that takes effect at a segment boundary.
 
-The block is one flat level on ASAP7, clocked by ``clk`` at 1.0 GHz, with
-eight SRAM macros at ``TAIL_TAPS = 4``. The ports and registers are specified
+The block is one flat level on ASAP7, clocked by ``clk`` at 1.0 GHz. The
+plan had four tail taps and eight SRAM macros. The first synthesis of the full
+RTL gave 64,710 cells at four taps against the planned 52,000, and each tap
+costs about 1,500 cells and one register file, so ``TAIL_TAPS`` is set to 2
+(61,520 cells, six macros), the setting nearest the plan. The ports and registers are specified
 in :doc:`interface`. The Python reference model in ``model/`` is the
 normative description of the arithmetic, and this document gives its rules in
 words.
@@ -54,6 +57,11 @@ Data flow
    * - ``status``
      - status packets on the output stream
      - 300
+
+The estimates above are the plan's. The first synthesis at two taps came to
+61,520 cells, of which 15,598 are registers: the two transforms and the bin
+stage hold most of them in their pipelines, commutators and coefficient
+banks.
 
 Data enters at the west edge, passes the two transforms and the bin stage in
 the middle of the die, and leaves at the east edge after the tail adder. The
@@ -390,9 +398,14 @@ Floorplan
 =========
 
 The outline is a 2:1 rectangle, long side east-west, at 54% utilization at
-RTL freeze with the macros counted. The first estimate, 8,600 um^2 of cells
-after the tree and repair plus 6,039 um^2 of macros, gives a core of about
-232 x 116 um.
+RTL freeze with the macros counted. The plan's estimate, 8,600 um^2 of cells
+after the tree and repair plus 6,039 um^2 of macros, gave a core of about
+232 x 116 um. The first synthesis gave 10,030 um^2 of cells; with about
+1,300 um^2 for scan and 7% for the tree and repair that is 12,100 um^2, and
+with the macros (5,477 um^2 at two taps, 6,039 at four) the core becomes
+260 x 130 um (die 262.2 x 132.3 um). At two taps the placed design fills
+49.1% of it (``make check-floorplan``), so the outline will shrink at RTL
+freeze to meet 54%.
 
 .. list-table::
    :header-rows: 1
@@ -405,8 +418,9 @@ after the tree and repair plus 6,039 um^2 of macros, gives a core of about
      - intake at mid-height on the west edge, ``fwd_fft``
    * - north centre
      - about 108 um
-     - the four adaptation memories on the north edge as two facing pairs,
-       pins towards a 20 um logic channel in each pair; ``adapt`` logic;
+     - the four adaptation memories on the north edge as two facing pairs
+       (capture with work A, work B with the response), pins towards a
+       20 um logic channel in each pair; ``adapt`` logic;
        error pins and their flops beside the capture memory
    * - south centre
      - same column
@@ -414,8 +428,8 @@ after the tree and repair plus 6,039 um^2 of macros, gives a core of about
        memories
    * - east
      - about 69 um
-     - ``inv_fft``, ``tail``, the delay lines as two facing pairs in the
-       north-east, output flops on the east edge
+     - ``inv_fft``, ``tail``, the delay lines in the north-east beside the
+       response memory, output flops on the east edge
    * - south edge
      -
      - ``clk`` at the west end, ``rst_n``, ``scan_*``
