@@ -513,6 +513,7 @@ module req_adapt #(
   reg          tap_write;
   reg  [3:0]   tap_address;
   wire         scan_main = scan_valid_2 && scan_tap_2 <= 10'd32;
+  integer      tap_lane;
 
   always @(posedge gated_clk) begin
     if (rst) begin
@@ -532,8 +533,11 @@ module req_adapt #(
     scan_tap_2 <= scan_tap_1;
     scan_value <= work_a_read_data[32*read_lane +: 16];
     tap_address <= scan_tap_2[5:2];
-    if (scan_main) begin
-      tap_values[16*scan_tap_2[1:0] +: 16] <= scan_value;
+    // constant lane offsets, as in req_adapt_fft
+    for (tap_lane = 0; tap_lane < 4; tap_lane = tap_lane + 1) begin
+      if (scan_main && scan_tap_2[1:0] == tap_lane[1:0]) begin
+        tap_values[16*tap_lane +: 16] <= scan_value;
+      end
     end
   end
 

@@ -379,11 +379,21 @@ module req_adapt_fft (
   reg  [255:0] output_words;
   reg  [31:0]  second_lane0;
   reg  [127:0] write_word;
+  integer      collect_lane;
 
+  // Lanes are written at constant offsets. A netlist writes a variable-offset
+  // write as a part-select with a negative base, which Verilator reads as
+  // base 0, so a simulated netlist would write lane 0 only.
   always @(posedge clk) begin
     if (control_valid[9]) begin
-      output_words[32*collect_p_lane +: 32] <= sum_result;
-      output_words[32*collect_q_lane +: 32] <= difference_result;
+      for (collect_lane = 0; collect_lane < 8; collect_lane = collect_lane + 1) begin
+        if (collect_p_lane == collect_lane[2:0]) begin
+          output_words[32*collect_lane +: 32] <= sum_result;
+        end
+        if (collect_q_lane == collect_lane[2:0]) begin
+          output_words[32*collect_lane +: 32] <= difference_result;
+        end
+      end
     end
   end
 

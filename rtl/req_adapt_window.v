@@ -153,10 +153,14 @@ module req_adapt_window (
   reg [127:0] error_word;
   reg [5:0]   error_address;
   reg         error_write;
+  integer     error_lane;
 
+  // constant lane offsets, as in req_adapt_fft
   always @(posedge clk) begin
-    if (error_take) begin
-      error_word[16*error_index[2:0] +: 16] <= err_data;
+    for (error_lane = 0; error_lane < 8; error_lane = error_lane + 1) begin
+      if (error_take && error_index[2:0] == error_lane[2:0]) begin
+        error_word[16*error_lane +: 16] <= err_data;
+      end
     end
     error_address <= error_index[8:3];
   end
