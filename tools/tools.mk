@@ -57,6 +57,6 @@ $(EQ_DIR)/pass: $(FLOW_RESULTS)/3_place.v $(STAMPS)/synth.sha
 	  "threads: $(THREADS)" \
 	  "report_json: report.json" \
 	  > $(EQ_DIR)/job.yaml
-	cd $(realpath $(EQ_DIR)) && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; \
+	cd "$$(realpath $(EQ_DIR))" && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -5 eqcheck.log; test $$status -eq 0
 	touch $@
