@@ -19,7 +19,7 @@ RTL_FILES   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 comma := ,
 space := $(subst ,, )
 
-.PHONY: all synth floorplan place eqcheck early check-floorplan check-vt check-own-fails signoff-design check clean FORCE
+.PHONY: all synth floorplan place eqcheck early check-floorplan check-vt check-own-fails signoff-design check-model check-units xcheck check clean FORCE
 all: place
 
 # Content stamps
@@ -93,15 +93,58 @@ check-vt: $(FLOW_RESULTS)/3_place.def
 	python3 scripts/check_vt_share.py $<
 
 # Each own check must fail on its bad case
+# Each own check must fail on its bad case, with its own verdict line.
 check-own-fails:
-	! FLOORPLAN_DEF=tests/checks/bad_floorplan.def FLOW_CONFIG=flow/config.mk openroad -exit -no_splash scripts/check_floorplan.tcl
-	! python3 scripts/check_vt_share.py tests/checks/slvt_heavy.def
+	mkdir -p $(BUILD)/own
+	FLOORPLAN_DEF=tests/checks/bad_floorplan.def FLOW_CONFIG=flow/config.mk \
+	  openroad -exit -no_splash scripts/check_floorplan.tcl > $(BUILD)/own/bad_floorplan.log 2>&1 || true
+	grep -q "^floorplan check: [0-9]* failures" $(BUILD)/own/bad_floorplan.log
+	! python3 scripts/check_vt_share.py tests/checks/slvt_heavy.def > $(BUILD)/own/slvt_heavy.log 2>&1
+	grep -q "^FAIL SLVT share over the limit" $(BUILD)/own/slvt_heavy.log
+	! python3 tests/model/unapplied_taps.py --no-write-back > $(BUILD)/own/no_write_back.log 2>&1
+	grep -q "^FAIL" $(BUILD)/own/no_write_back.log
+	rm -rf $(BUILD)/own/bad_rtl && cp -r rtl $(BUILD)/own/bad_rtl
+	patch -s -d $(BUILD)/own/bad_rtl -p1 < tests/xcheck/bad_reset.patch
+	! tools/xcheck.sh $(BUILD)/own/bad_rtl > $(BUILD)/own/bad_reset.log 2>&1
+	grep -q "^XCHECK FAIL" $(BUILD)/own/bad_reset.log
 	@echo "the own checks fail on their bad cases"
 
-signoff-design:
-	signoff run $(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/design
+# Four-state reset check of the RTL
+xcheck:
+	tools/xcheck.sh
 
-check: signoff-design place eqcheck early check-floorplan check-vt
+# Sign-off tool: lock, design, bench, coverage and mutants
+signoff-design:
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/design
+
+# Reference model: the write-back keeps unapplied tail taps bounded
+check-model:
+	python3 tests/model/unapplied_taps.py
+
+# Unit benches of the RTL
+UNIT_BUILD := $(CURDIR)/$(BUILD)/unit
+check-units:
+	BUILD=$(UNIT_BUILD)/adapt_fft tests/unit/adapt_fft/run.sh
+	BUILD=$(UNIT_BUILD)/adapt TAPS=$(TAIL_TAPS) tests/unit/adapt/run.sh
+	BUILD=$(UNIT_BUILD)/tail TAPS=$(TAIL_TAPS) tests/unit/tail/run.sh
+	BUILD=$(UNIT_BUILD)/intake tests/unit/intake/run.sh
+	BUILD=$(UNIT_BUILD)/status tests/unit/status/run.sh
+	$(MAKE) -C tests/unit/fft run BUILD=$(UNIT_BUILD)/fft
+	$(MAKE) -C tests/unit/bin_stage run BUILD=$(UNIT_BUILD)/bin_stage
+
+# The test command: every step runs, and the last line counts them
+CHECK_STEPS := signoff-design check-model check-units xcheck place eqcheck early \
+  check-floorplan check-vt check-own-fails
+
+check:
+	@passed=0; failed=0; \
+	for step in $(CHECK_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else echo "$$step failed"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(STAMPS) $(BUILD)/eqcheck $(BUILD)/signoff
