@@ -402,10 +402,12 @@ RTL freeze with the macros counted. The plan's estimate, 8,600 um^2 of cells
 after the tree and repair plus 6,039 um^2 of macros, gave a core of about
 232 x 116 um. The first synthesis gave 10,030 um^2 of cells; with about
 1,300 um^2 for scan and 7% for the tree and repair that is 12,100 um^2, and
-with the macros (5,477 um^2 at two taps, 6,039 at four) the core becomes
-260 x 130 um (die 262.2 x 132.3 um). At two taps the placed design fills
-49.1% of it (``make check-floorplan``), so the outline will shrink at RTL
-freeze to meet 54%.
+with the macros (5,477 um^2 at two taps, 6,039 at four) a first core of
+260 x 130 um. The placed design at two taps filled 49.1% of that core
+(16,614 um^2 of cells, taps and memories), so the core was set to 16,614 /
+0.54 = 30,767 um^2 at 2:1: 4,590 sites by 459 rows, 247.86 x 123.93 um,
+30,717 um^2, in a die of 250.02 x 126.09 um (31,525 um^2) with 1.08 um
+margins. The placed design fills 54.0% of it (``make check-floorplan``).
 
 .. list-table::
    :header-rows: 1

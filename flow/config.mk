@@ -24,12 +24,12 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
-# A 2:1 core of 4,815 sites by 482 rows (260 x 130 um), 1.08 um inside the die.
-# The first synthesis gave 10,030 um2 of cells; with scan (+1,300) and the
-# tree and repair (+7%) that is 12,100 um2, and with the memories' 6,039 um2
-# it fills 54% of this core.
-export DIE_AREA   = 0 0 262.17 132.3
-export CORE_AREA  = 1.08 1.08 261.09 131.22
+# A 2:1 core of 4,590 sites by 459 rows (247.86 x 123.93 um), 1.08 um inside
+# the die. It is sized so that the placed design at TAIL_TAPS 2 (16,614 um2
+# of cells, taps and memories, measured by check-floorplan in a 260 x 130 um
+# core) fills 54% of it, the specification's utilization at RTL freeze.
+export DIE_AREA   = 0 0 250.02 126.09
+export CORE_AREA  = 1.08 1.08 248.94 125.01
 
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X   = 1.0

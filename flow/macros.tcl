@@ -43,7 +43,7 @@ proc place_memory {inst left orient} {
   set top [expr {[[$block getCoreArea] yMax] / double($dbu)}]
   # Origins snap to the 4 nm grid of the database so the macro is legal as given.
   set x [expr {round($left * $dbu / 4.0) * 4.0 / $dbu}]
-  set y [expr {round(($top - $height) * $dbu / 4.0) * 4.0 / $dbu}]
+  set y [expr {floor(($top - $height) * $dbu / 4.0) * 4.0 / $dbu}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
   return [expr {$x + $width}]
