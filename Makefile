@@ -129,6 +129,7 @@ check-units:
 	BUILD=$(UNIT_BUILD)/tail TAPS=$(TAIL_TAPS) tests/unit/tail/run.sh
 	BUILD=$(UNIT_BUILD)/intake tests/unit/intake/run.sh
 	BUILD=$(UNIT_BUILD)/status tests/unit/status/run.sh
+	mkdir -p $(UNIT_BUILD)/fft $(UNIT_BUILD)/bin_stage
 	$(MAKE) -C tests/unit/fft run BUILD=$(UNIT_BUILD)/fft
 	$(MAKE) -C tests/unit/bin_stage run BUILD=$(UNIT_BUILD)/bin_stage
 
