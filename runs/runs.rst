@@ -50,3 +50,23 @@ hold, overflow and DRC are not measured yet.
      - 49.4%
      - 9.6%
      - ``first_placement.rst``
+   * - high_effort
+     - 2
+     - detailed placement
+     - 64,477
+     - +37.8
+     - 0.00
+     - not measured
+     - 49.1%
+     - 16.4%
+     - ``placement_high_effort.rst``
+   * - outline_54
+     - 2
+     - detailed placement
+     - 64,295
+     - +31.5
+     - 0.00
+     - -12.5 (ideal clocks)
+     - 54.0%
+     - 16.3%
+     - ``placement_high_effort.rst``
