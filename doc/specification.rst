@@ -342,12 +342,19 @@ it displaces a correct tap or saturates the response, which corrupts every
 bin. With it, an unapplied tap starts from zero at every update, so it can
 only be picked when its one-update estimate exceeds an applied tap.
 
-The sequence runs as the model's constants in ``model/engine.py`` state. The
+The sequence has a fixed length. The set is complete (last shadow write)
+13,780 cycles after the window's last error beat, and the unit is idle again,
+write-back done, after 19,713 cycles. Each 1,024-point transform takes 5,160
+cycles at one butterfly a cycle, and the sequence runs three of them. After a
+reset the response memory is initialized within 255 cycles of the first
+ready cycle. The model holds the same numbers (``INIT_CYCLES``,
+``UPDATE_SET_CYCLES``, ``UPDATE_IDLE_CYCLES`` in ``model/engine.py``). The
 adaptation latency (``adapt_cycles``) runs from the window's last error beat to
 the take of the first new-data beat of the first segment that uses the new
 set: the update up to its shadow writes, plus the wait for the next segment's
 first history beat and its 72 history cycles. The requirements allow 24,576
-cycles.
+cycles; with segments at the system's spacing the workload measures 15,677,
+and the worst case is 13,780 + 2,341 + 72 = 16,193.
 
 Status packets
 ==============
