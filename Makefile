@@ -19,7 +19,7 @@ RTL_FILES   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 comma := ,
 space := $(subst ,, )
 
-.PHONY: all synth floorplan place eqcheck early check-floorplan check-vt check-own-fails signoff-design check-model check-units xcheck check clean FORCE
+.PHONY: all synth floorplan place eqcheck early check-floorplan check-vt check-own-fails signoff-design check-model check-units xcheck check signoff signoff-record clean FORCE
 all: place
 
 # Content stamps
@@ -149,3 +149,14 @@ check:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(STAMPS) $(BUILD)/eqcheck $(BUILD)/signoff
+
+# Layout after placement
+include flow/route.mk
+
+# Whole sign-off on the routed layout, with the own checks that it leaves out
+signoff: gds check-clock-tree check-scan check-floorplan check-vt xcheck
+	python3 scripts/check_vt_share.py $(FLOW_RESULTS)/6_final.def
+	signoff run $(SIGNOFF) --out $(BUILD)/signoff/full -j 4
+
+signoff-record: gds
+	signoff run $(SIGNOFF) --out $(BUILD)/signoff/full -j 4 --record

@@ -83,8 +83,8 @@ foreach memory $memories {
   if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
     fail "memory $name lies outside the core"
   }
-  # A memory origin snaps down to the 4 nm grid, so its top may sit just under the core's.
-  if {[$core yMax] - [$box yMax] < 0 || [$core yMax] - [$box yMax] >= 4} {
+  # A memory origin snaps down to the 48 nm M4 track pitch, so its top may sit just under the core's.
+  if {[$core yMax] - [$box yMax] < 0 || [$core yMax] - [$box yMax] >= 48} {
     fail "memory $name is not on the north edge"
   }
   # Pins are on the west side of the master, so R0 faces west and MY east.

@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/req_engine.v"
-def = "build/flow/results/asap7/req_engine/base/3_place.def"
+def = "build/flow/results/asap7/req_engine/base/6_final.def"
+gds = "build/flow/results/asap7/req_engine/base/6_final.gds"
 
 [[mode]]
 name = "func"

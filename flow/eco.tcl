@@ -1,0 +1,122 @@
+# ECO on the routed layout for the last setup and hold misses
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+source [file dirname [info script]]/route_report.tcl
+source [file dirname [info script]]/route_pin_vias.tcl
+
+set results $::env(RESULTS_DIR)
+set block [ord::get_db_block]
+
+# Parasitics from the routed wires, read once for each corner
+proc read_routed_parasitics {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Layout as it stands
+# Instances by master and place, nets by their pins, to find what the repair
+# touches.
+proc layout_state {} {
+  set block [ord::get_db_block]
+  set insts {}
+  foreach inst [$block getInsts] {
+    dict set insts [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }]]
+  }
+  return [list $insts $nets]
+}
+
+# Routed timing
+# The database and DEF are written before extraction, which can drop the
+# router's patches.
+write_db $results/5_4_eco_before.odb
+write_def $results/5_4_eco_before.def
+read_routed_parasitics $results/5_4_eco_before.spef
+report_corner_slack "Routed"
+
+set missed 0
+foreach corner $::env(CORNERS) {
+  foreach side {max min} {
+    if {[sta::worst_slack_scene [sta::find_scene $corner] $side] < 0} {
+      set missed 1
+    }
+  }
+}
+
+if {!$missed} {
+  utl::info FLW 950 "Setup and hold are met at every corner; no ECO"
+  file copy -force $results/5_4_eco_before.odb $results/5_route.odb
+  file copy -force $results/5_4_eco_before.def $results/5_route.def
+} else {
+  remove_fillers
+  lassign [layout_state] insts_before nets_before
+  global_route -start_incremental
+
+  # No hold margin here: the stages before left one, and the ECO mends only
+  # what fails.
+  repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin 0 -verbose
+
+  # Only new and changed cells move
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $insts_before $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [dict get $insts_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Wires of every net whose pins changed or moved are routed again
+  lassign [layout_state] insts_after nets_after
+  set changed {}
+  dict for {name state} $insts_after {
+    if {![dict exists $insts_before $name] || [dict get $insts_before $name] ne $state} {
+      dict set changed $name 1
+    }
+  }
+  set rerouted 0
+  dict for {name pins} $nets_after {
+    set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
+    foreach pin $pins {
+      if {[dict exists $changed [lindex $pin 0]]} {
+        set touched 1
+      }
+    }
+    set wire [[$block findNet $name] getWire]
+    if {$touched && $wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+  utl::info FLW 951 "ECO changed [dict size $changed] cells; $rerouted nets are routed again"
+
+  global_route -end_incremental
+  block_memory_pin_vias
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+  clear_memory_pin_vias
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  write_db $results/5_route.odb
+  write_def $results/5_route.def
+
+  read_routed_parasitics $results/5_4_eco_after.spef
+  report_corner_slack "After ECO"
+}

@@ -1,0 +1,134 @@
+# Layout after placement: clock tree, routing, ECO, fill and GDS
+
+.PHONY: cts global-route detail-route eco final gds route check-clock-tree check-scan check-route-fails
+
+include tools/route.mk
+
+# Clock tree
+# The clock buffers are SLVT. Timing is repaired in the hook after the tree,
+# once the constraints have been read again with the tree in place.
+ROUTE_SETTINGS := \
+  PRE_CTS_TCL=$(CURDIR)/flow/cts.tcl \
+  POST_CTS_TCL=$(CURDIR)/flow/post_cts.tcl \
+  SKIP_CTS_REPAIR_TIMING=1 \
+  CTS_BUF_LIST="BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL" \
+  FUNCTIONAL_SDC=$(CURDIR)/$(FUNC_SDC)
+
+# Timing repair, in ps
+# A hold margin of 15 ps tripled the hold buffers, mostly on scan paths that
+# already met hold.
+ROUTE_SETTINGS += SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=5
+
+# Global route
+ROUTE_SETTINGS += \
+  PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/route_setup.tcl \
+  POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/route_global.tcl
+
+# Detailed route
+ROUTE_SETTINGS += POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/route_detail.tcl
+
+# Final report
+ROUTE_SETTINGS += \
+  PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/final_report.tcl \
+  POST_FINAL_REPORT_TCL=$(CURDIR)/flow/final_timing.tcl
+
+ROUTE_FLOW = $(FLOW) $(ROUTE_SETTINGS)
+
+# Each stage starts from the one before it and clears what came after.
+$(STAMPS)/cts.sha: $(FLOW_RESULTS)/3_place.odb flow/cts.tcl flow/post_cts.tcl flow/route_report.tcl $(FUNC_SDC) FORCE
+	$(call stamp,$(ROUTE_SETTINGS) $(DONT_USE))
+
+$(FLOW_RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
+	rm -f $(FLOW_RESULTS)/[456]_* $(FLOW_LOGS)/[456]_*
+	$(ROUTE_FLOW) do-cts
+	$(call layout_log_check,$(FLOW_LOGS)/4_*.log)
+	grep -h "FLW-094[0-3]" $(FLOW_LOGS)/4_1_cts.log
+
+$(STAMPS)/global_route.sha: $(FLOW_RESULTS)/4_cts.odb flow/route_setup.tcl flow/route_pin_vias.tcl flow/route_global.tcl FORCE
+	$(call stamp,$(ROUTE_SETTINGS))
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(STAMPS)/global_route.sha
+	rm -f $(FLOW_RESULTS)/[56]_* $(FLOW_LOGS)/[56]_*
+	$(ROUTE_FLOW) do-5_1_grt
+	$(call layout_log_check,$(FLOW_LOGS)/5_1_*.log)
+	grep -h "FLW-0941" $(FLOW_LOGS)/5_1_grt.log
+
+$(STAMPS)/detail_route.sha: $(FLOW_RESULTS)/5_1_grt.odb flow/route_detail.tcl flow/route_pin_vias.tcl FORCE
+	$(call stamp,$(ROUTE_SETTINGS))
+
+$(FLOW_RESULTS)/5_2_route.odb: $(STAMPS)/detail_route.sha
+	rm -f $(FLOW_RESULTS)/5_[2-9]* $(FLOW_RESULTS)/5_route* $(FLOW_RESULTS)/6_* $(FLOW_LOGS)/5_[2-9]* $(FLOW_LOGS)/6_*
+	$(ROUTE_FLOW) do-5_2_route do-5_3_fillcell
+
+# ECO on the routed database
+$(STAMPS)/eco.sha: $(FLOW_RESULTS)/5_2_route.odb flow/eco.tcl flow/route_pin_vias.tcl FORCE
+	$(call stamp,$(ROUTE_SETTINGS))
+
+$(FLOW_RESULTS)/5_route.odb: $(STAMPS)/eco.sha
+	rm -f $(FLOW_RESULTS)/5_route* $(FLOW_RESULTS)/6_* $(FLOW_LOGS)/5_4_* $(FLOW_LOGS)/6_*
+	$(ROUTE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc
+	grep -h "FLW-09[45]" $(FLOW_LOGS)/5_4_eco.log
+
+# Fill, final netlist and DEF, GDS
+$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb flow/final_report.tcl flow/final_timing.tcl
+	rm -f $(FLOW_RESULTS)/6_* $(FLOW_LOGS)/6_*
+	$(ROUTE_FLOW) do-finish
+	grep -h "FLW-0941" $(FLOW_LOGS)/6_report.log
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
+	$(ROUTE_FLOW) do-gds
+
+$(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.def
+
+cts: $(FLOW_RESULTS)/4_cts.odb
+global-route: $(FLOW_RESULTS)/5_1_grt.odb
+detail-route: $(FLOW_RESULTS)/5_2_route.odb
+eco: $(FLOW_RESULTS)/5_route.odb
+final: $(FLOW_RESULTS)/6_final.def
+gds route: $(FLOW_RESULTS)/6_final.gds
+
+# Clock tree on the routed layout, in both modes
+SHIFT_SDC := constraints/req_engine_shift.sdc
+CLOCK_CHECK = CLOCK_TREE_DEF=$(FLOW_RESULTS)/6_final.def $(LAYOUT) -exit -no_splash -threads $(THREADS) scripts/check_clock_tree.tcl
+
+check-clock-tree: $(FLOW_RESULTS)/6_final.def
+	for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
+	  CLOCK_TREE_SDC=$$sdc $(CLOCK_CHECK) > $(BUILD)/clock_tree_$$(basename $$sdc .sdc).log 2>&1; \
+	  status=$$?; grep -h "sinks\|clock pins\|FAIL\|checks\|no clock slew" $(BUILD)/clock_tree_$$(basename $$sdc .sdc).log; \
+	  test $$status -eq 0 || exit 1; \
+	done
+
+# Scan shift on the final netlist
+# The kit ships RVT cell models only, so copies for L and SL are made at run
+# time. The second copy leaves out the primitives, which the first defines.
+SCAN_DIR := $(BUILD)/scan
+CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+SCAN_SOURCES := tests/scan/scan_shift_tb.sv $(foreach m,$(MEMORY_LIBS),models/$(basename $(notdir $(m))).v)
+SCAN_CHAINS = $$(sed -n 's/.*Chain \([0-9]*\): \([0-9]*\) flops.*/+chain\1=\2/p' $(FLOW_LOGS)/3_1_place_gp_skip_io.log | sort -u)
+
+$(SCAN_DIR)/cells.f:
+	mkdir -p $(SCAN_DIR)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(CELL_MODELS)/asap7sc7p5t_*.v > $(SCAN_DIR)/cells_L.v
+	sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $(CELL_MODELS)/asap7sc7p5t_*.v > $(SCAN_DIR)/cells_SL.v
+	printf '%s\n' $(abspath $(SCAN_DIR))/cells_L.v $(abspath $(SCAN_DIR))/cells_SL.v > $@
+
+$(SCAN_DIR)/pass: $(FLOW_RESULTS)/6_final.v $(SCAN_SOURCES) $(SCAN_DIR)/cells.f
+	rm -f $@
+	printf '%s\n' -f $(abspath $(SCAN_DIR))/cells.f $(abspath $(SCAN_SOURCES) $<) > $(SCAN_DIR)/final.f
+	$(call scan_simulation,$(SCAN_DIR)/final.f,$(SCAN_CHAINS),$(SCAN_DIR)/final.log); \
+	  status=$$?; grep -h "chain\|differ\|every" $(SCAN_DIR)/final.log; test $$status -eq 0
+	touch $@
+
+check-scan: $(SCAN_DIR)/pass
+
+# Each own check must fail on a bad case: tighter clock limits, and a chain
+# cut at its scan input.
+check-route-fails: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v $(SCAN_DIR)/cells.f
+	! CLOCK_TREE_SDC=$(FUNC_SDC) INSERTION_MAX_PS=200 SKEW_MAX_PS=10 $(CLOCK_CHECK) > $(BUILD)/clock_tree_tight.log 2>&1
+	grep -h FAIL $(BUILD)/clock_tree_tight.log
+	sed "s/(scan_in\[3\])/(1'b0)/" $(FLOW_RESULTS)/6_final.v > $(SCAN_DIR)/broken.v
+	printf '%s\n' -f $(abspath $(SCAN_DIR))/cells.f $(abspath $(SCAN_SOURCES) $(SCAN_DIR)/broken.v) > $(SCAN_DIR)/broken.f
+	! $(call scan_simulation,$(SCAN_DIR)/broken.f,$(SCAN_CHAINS),$(SCAN_DIR)/broken.log)
+	grep -h "differ" $(SCAN_DIR)/broken.log
+	@echo "the clock tree and scan checks fail on their bad cases"

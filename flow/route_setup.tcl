@@ -1,0 +1,8 @@
+# Global route setup
+
+source [file dirname [info script]]/route_pin_vias.tcl
+
+# Clock trunk on M5 to M7
+set_routing_layers -clock M5-M7
+
+block_memory_pin_vias
