@@ -4,8 +4,10 @@ Runs
 
 Every run below went through detailed placement with the hooks in ``flow/``.
 Slack is setup at the slow corner with ideal clocks, 5% derates and 30 ps of
-uncertainty, before any timing repair. No run has reached the clock tree, so
-hold, overflow and DRC are not measured yet.
+uncertainty, before any timing repair, for the runs that stopped at placement. The routed
+run's figures are from the sign-off run (``first_signoff.rst``); its
+overflow column counts the global router's edges left one track over its
+adjusted capacity, which detailed routing resolved with no violation.
 
 .. list-table::
    :header-rows: 1
@@ -14,9 +16,12 @@ hold, overflow and DRC are not measured yet.
      - TAIL_TAPS
      - Stage reached
      - Cells
-     - WNS (ps)
+     - Core area (um2)
+     - WNS at SS (ps)
      - TNS (ns)
-     - Hold at FF (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC markers
      - Utilization
      - SLVT
      - Record
@@ -24,9 +29,12 @@ hold, overflow and DRC are not measured yet.
      - 4
      - detailed placement
      - 69,291
+     - 33,838
      - -83.7
      - -4.01
      - not measured
+     - not routed
+     - not routed
      - 52.4%
      - 12.6%
      - ``first_placement.rst``
@@ -34,9 +42,12 @@ hold, overflow and DRC are not measured yet.
      - 4
      - detailed placement
      - 67,931
+     - 33,838
      - +26.7
      - 0.00
-     - -14.9
+     - -14.9 (ideal clocks)
+     - not routed
+     - not routed
      - not measured
      - 13.9%
      - ``first_placement.rst``
@@ -44,9 +55,12 @@ hold, overflow and DRC are not measured yet.
      - 2
      - detailed placement
      - 65,855
+     - 33,838
      - -92.0
      - -4.02
      - not measured
+     - not routed
+     - not routed
      - 49.4%
      - 9.6%
      - ``first_placement.rst``
@@ -54,9 +68,12 @@ hold, overflow and DRC are not measured yet.
      - 2
      - detailed placement
      - 64,477
+     - 33,838
      - +37.8
      - 0.00
      - not measured
+     - not routed
+     - not routed
      - 49.1%
      - 16.4%
      - ``placement_high_effort.rst``
@@ -64,9 +81,25 @@ hold, overflow and DRC are not measured yet.
      - 2
      - detailed placement
      - 64,295
+     - 30,717
      - +31.5
      - 0.00
      - -12.5 (ideal clocks)
+     - not routed
+     - not routed
      - 54.0%
      - 16.3%
      - ``placement_high_effort.rst``
+   * - first_routed
+     - 2
+     - GDS, whole sign-off
+     - 69,303
+     - 33,838
+     - +37.6
+     - 0.00
+     - +6.1
+     - 51 edges one track over
+     - 0
+     - 50.5%
+     - not measured
+     - ``first_signoff.rst`` (with ``first_clock_tree.rst``, ``memory_pin_access.rst``, ``memory_clocks.rst``, ``eco_trial.rst``)
