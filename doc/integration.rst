@@ -69,8 +69,11 @@ the sign-off run's workload; the macros count 1.5 mW for each 128 x 64 and
 Views
 =====
 
-``make handoff`` builds GDS, LEF, the routed netlist with its SDC, SPEF and
-SS and FF Liberty models of the block. Each Liberty view is written in a
-session with only its own corner loaded, from an SDC without driving cells.
-The SRAM macros have typical views only, so timing through them carries a
-10% derate, and figures that rest on them are estimates.
+``make gds`` builds the GDS, the final DEF and the routed netlist under
+``build/flow/results/asap7/req_engine/base/`` (``6_final.gds``,
+``6_final.def``, ``6_final.v``), with the functional SDC in
+``constraints/``. The block's LEF, its SS and FF Liberty views and the SPEF
+are not built by the Makefile yet. When they are, each Liberty view must be
+written in a session with only its own corner loaded, from an SDC without
+driving cells. The SRAM macros have typical views only, so timing through
+them carries a 10% derate, and figures that rest on them are estimates.
