@@ -150,8 +150,9 @@ check:
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(STAMPS) $(BUILD)/eqcheck $(BUILD)/signoff
 
-# Layout after placement
+# Layout after placement, and the hand-off views
 include flow/route.mk
+include flow/handoff.mk
 
 # Whole sign-off on the routed layout, with the own checks that it leaves out
 signoff: gds check-clock-tree check-scan check-floorplan check-vt xcheck

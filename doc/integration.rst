@@ -69,11 +69,15 @@ the sign-off run's workload; the macros count 1.5 mW for each 128 x 64 and
 Views
 =====
 
-``make gds`` builds the GDS, the final DEF and the routed netlist under
-``build/flow/results/asap7/req_engine/base/`` (``6_final.gds``,
-``6_final.def``, ``6_final.v``), with the functional SDC in
-``constraints/``. The block's LEF, its SS and FF Liberty views and the SPEF
-are not built by the Makefile yet. When they are, each Liberty view must be
-written in a session with only its own corner loaded, from an SDC without
-driving cells. The SRAM macros have typical views only, so timing through
-them carries a 10% derate, and figures that rest on them are estimates.
+``make gds`` builds the routed layout, and ``make handoff`` then collects the
+hand-off views in ``build/handoff/``: the GDS, the block's LEF abstract
+(die outline, signal pins on M4 and M5, ``VDD`` and ``VSS`` on M9), SS and FF
+Liberty timing models, SPEF of the routed design, the routed netlist and its
+SDC. Each Liberty view is written in a session with only its own corner
+loaded, from a copy of the functional SDC without driving cells, and the
+target checks that the LEF matches the DEF, that both views read back with
+timing arcs on every port but ``clk``, and that the FF view's clock-to-output
+is below the SS view's. The views keep ``scan_en`` timed, so they cover
+function and shift together. There is no typical-corner view. The SRAM
+macros have typical views only, so timing through them carries a 10% derate,
+and figures that rest on them are estimates.

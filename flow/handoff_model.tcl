@@ -1,0 +1,28 @@
+# Liberty view of the routed block at one corner
+# Only this corner is loaded: with several, every view gets the slow
+# clock-to-output.
+
+set corner $::env(HANDOFF_CORNER)
+
+# Libraries
+define_corners $corner
+foreach library $::env(HANDOFF_LIBS) {
+  read_liberty -corner $corner $library
+}
+
+# Routed design
+read_db $::env(HANDOFF_ODB)
+read_spef -corner $corner $::env(HANDOFF_SPEF)
+
+# Constraints with the tree
+set ::clock_tree_built 1
+read_sdc $::env(HANDOFF_SDC)
+set_propagated_clock [all_clocks]
+
+# Timing summary
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_clock_latency -digits 1
+
+# Timing model
+write_timing_model -scene $corner -library_name $::env(HANDOFF_LIBRARY) -cell_name $::env(HANDOFF_CELL) $::env(HANDOFF_LIB)
