@@ -46,17 +46,22 @@ write_def $results/5_4_eco_before.def
 read_routed_parasitics $results/5_4_eco_before.spef
 report_corner_slack "Routed"
 
+# Sign-off's own extraction read hold at FF 7 ps worse than this one (a
+# memory write-data pin at -2.4 ps where this read +4.7 ps), so hold gets a
+# margin of 10 ps here (slack from the timer is in seconds).
+set hold_margin 10
 set missed 0
 foreach corner $::env(CORNERS) {
-  foreach side {max min} {
-    if {[sta::worst_slack_scene [sta::find_scene $corner] $side] < 0} {
-      set missed 1
-    }
+  if {[sta::worst_slack_scene [sta::find_scene $corner] max] < 0} {
+    set missed 1
+  }
+  if {[sta::worst_slack_scene [sta::find_scene $corner] min] * 1e12 < $hold_margin} {
+    set missed 1
   }
 }
 
 if {!$missed} {
-  utl::info FLW 950 "Setup and hold are met at every corner; no ECO"
+  utl::info FLW 950 "Setup is met and hold has its margin at every corner; no ECO"
   file copy -force $results/5_4_eco_before.odb $results/5_route.odb
   file copy -force $results/5_4_eco_before.def $results/5_route.def
 } else {
@@ -64,9 +69,7 @@ if {!$missed} {
   lassign [layout_state] insts_before nets_before
   global_route -start_incremental
 
-  # No hold margin here: the stages before left one, and the ECO mends only
-  # what fails.
-  repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin 0 -verbose
+  repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $hold_margin -verbose
 
   # Only new and changed cells move
   set locked {}
