@@ -452,3 +452,10 @@ Signals route on M1 to M7. M8 and M9 carry power only, the block's supply
 pins are M9 straps, and the macros get M5 straps over their M4 supply pins.
 The static IR-drop limit is 2% a rail, with 1.5 mW for each 128 x 64 and
 256 x 64 macro and 2.5 mW for each 256 x 128.
+
+The grid has rails on M1 and M2, straps on M5 (5.4 um pitch), M6 (5.4 um) and
+M7 (10.8 um), and M8 and M9 at 10.8 um, which gives 23 M9 supply pins a net.
+The register files draw about 7 mW each on the workload and sit in the
+north-east corner, so they get M7 straps of their own at 2.7 um with a
+connection to M8. With them the static drop is 0.8% on each rail, against
+2.4% without (``runs/ir_drop.rst``).

@@ -42,6 +42,10 @@ set die_width [expr {[$die dx] / $dbu}]
 set die_height [expr {[$die dy] / $dbu}]
 
 # Outline
+set core_width [expr {[$core dx] / $dbu}]
+set core_height [expr {[$core dy] / $dbu}]
+puts [format "die %.2f x %.2f um (%.0f um2), core %.2f x %.2f um" $die_width $die_height \
+  [expr {$die_width * $die_height}] $core_width $core_height]
 set ratio [expr {$die_width / $die_height}]
 if {abs($ratio - 2.0) > 0.05} {
   fail "outline is [format %.1f $die_width] x [format %.1f $die_height] um, not 2:1 with the long side east-west"
