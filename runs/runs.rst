@@ -103,3 +103,16 @@ adjusted capacity, which detailed routing resolved with no violation.
      - 50.5%
      - not measured
      - ``first_signoff.rst`` (with ``first_clock_tree.rst``, ``memory_pin_access.rst``, ``memory_clocks.rst``, ``eco_trial.rst``)
+   * - final
+     - 2
+     - GDS, whole sign-off (SIGNOFF PASS)
+     - 72,135
+     - 30,717
+     - +44.3
+     - 0.00
+     - +10.1 at FF
+     - 0 after detailed routing
+     - 0
+     - 56.2%
+     - 16.5%
+     - ``final_signoff.rst``, with ``ir_drop.rst`` and ``hold_eco.rst``
