@@ -459,3 +459,10 @@ The register files draw about 7 mW each on the workload and sit in the
 north-east corner, so they get M7 straps of their own at 2.7 um with a
 connection to M8. With them the static drop is 0.8% on each rail, against
 2.4% without (``runs/ir_drop.rst``).
+
+Levels
+======
+
+The design is flat: ``req_engine`` is the only level, with no hardened
+partition, so the sign-off configuration ``signoff/req_engine.toml`` is the
+only one and its levels check has nothing to judge.

@@ -7,7 +7,8 @@ outline, the register-file grid of ``ir_drop.rst`` and the ECO hold margin of
 ``hold_eco.rst``) was rebuilt from synthesis to GDS by ``make``, and the
 whole sign-off ran on it with ``--record``. The verdict was SIGNOFF PASS, with
 28 checks passed and frozen, antenna, rebuilt, levels, faults and record not
-applicable (the record run writes ``runs/signoff.csv``). The console output
+applicable (the record run writes ``runs/signoff.csv``; the design is flat,
+so there is no second level for the levels check). The console output
 is in ``excerpts/signoff_6f8fda6.txt`` and the own checks' lines in
 ``excerpts/own_checks_6f8fda6.txt``.
 
