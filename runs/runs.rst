@@ -111,7 +111,7 @@ adjusted capacity, which detailed routing resolved with no violation.
      - +44.3
      - 0.00
      - +10.1 at FF
-     - 0 after detailed routing
+     - 4 at global route (M6), none left after detailed routing
      - 0
      - 56.2%
      - 16.5%
