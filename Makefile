@@ -19,7 +19,7 @@ RTL_FILES   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 comma := ,
 space := $(subst ,, )
 
-.PHONY: all synth floorplan place eqcheck early check-floorplan check-vt check-own-fails signoff-design check-model check-units xcheck check signoff signoff-record clean FORCE
+.PHONY: all synth floorplan place equivalence early check-floorplan check-vt check-own-fails signoff-design check-model check-units xcheck check signoff signoff-record clean FORCE
 all: place
 
 # Content stamps
@@ -79,7 +79,7 @@ floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
 
 # Equivalence of the placed netlist with the RTL
-eqcheck: $(EQ_DIR)/pass
+equivalence: $(EQ_DIR)/pass
 
 # Constraints and taps on the placed layout
 early: $(FLOW_RESULTS)/3_place.def
@@ -134,7 +134,7 @@ check-units:
 	$(MAKE) -C tests/unit/bin_stage run BUILD=$(UNIT_BUILD)/bin_stage
 
 # The test command: every step runs, and the last line counts them
-CHECK_STEPS := signoff-design check-model check-units xcheck place eqcheck early \
+CHECK_STEPS := signoff-design check-model check-units xcheck place equivalence early \
   check-floorplan check-vt check-own-fails
 
 check:
@@ -148,7 +148,7 @@ check:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(STAMPS) $(BUILD)/eqcheck $(BUILD)/signoff
+	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(STAMPS) $(EQ_DIR) $(BUILD)/signoff
 
 # Layout after placement, and the hand-off views
 include flow/route.mk
