@@ -78,3 +78,9 @@ max = 160
 [[goal]]
 figure = "bench_adapt_cycles"
 max = 24576
+
+# Outline frozen with the RTL: the 2:1 rectangle of 54% utilization,
+# 250.02 x 126.09 um
+[[goal]]
+figure = "die_area_um2"
+max = 31530
