@@ -428,7 +428,7 @@ margins. The placed design fills 54.0% of it (``make check-floorplan``).
    * - north centre
      - about 108 um
      - the four adaptation memories on the north edge as two facing pairs
-       (capture with work A, work B with the response), pins towards a
+       (capture with the response, work A with work B), pins towards a
        20 um logic channel in each pair; ``adapt`` logic;
        error pins and their flops beside the capture memory
    * - south centre
@@ -437,8 +437,8 @@ margins. The placed design fills 54.0% of it (``make check-floorplan``).
        memories
    * - east
      - about 69 um
-     - ``inv_fft``, ``tail``, the delay lines in the north-east beside the
-       response memory, output flops on the east edge
+     - ``inv_fft``, ``tail``, the delay lines in the north-east beside
+       work B, output flops on the east edge
    * - south edge
      -
      - ``clk`` at the west end, ``rst_n``, ``scan_*``

@@ -71,14 +71,19 @@ foreach key [lreverse $lines] {
 set lines_left [expr {$right + ($pair_side eq "R0" ? 0.0 : $channel_lines)}]
 
 # Adaptation memories, back to back with the delay lines
+# The transform engine reads one working memory and writes the other at every
+# butterfly, so the two face one channel. Facing different channels, their
+# 128-bit read buses crossed both macros on M6, the only horizontal layer over
+# a memory, and overflowed it at the channel's mouth. The capture memory faces
+# the response memory across the other channel.
 set channel_adapt 20.0
 set ram_width 16.72
 set left [expr {$lines_left - $ram_width}]
-place_memory [dict get $memories response] $left R0
+place_memory [dict get $memories work_b] $left R0
 set left [expr {$left - $channel_adapt - $ram_width}]
-place_memory [dict get $memories work_b] $left MY
+place_memory [dict get $memories work_a] $left MY
 set left [expr {$left - $ram_width}]
-place_memory [dict get $memories work_a] $left R0
+place_memory [dict get $memories response] $left R0
 set left [expr {$left - $channel_adapt - $ram_width}]
 place_memory [dict get $memories capture] $left MY
 puts "Centre column from [format %.2f [expr {$left - $core_x}]] um, delay lines from [format %.2f [expr {$lines_left - $core_x}]] um"
