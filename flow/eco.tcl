@@ -9,16 +9,6 @@ source [file dirname [info script]]/route_pin_vias.tcl
 set results $::env(RESULTS_DIR)
 set block [ord::get_db_block]
 
-# Parasitics from the routed wires, read once for each corner
-proc read_routed_parasitics {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
-
 # Layout as it stands
 # Instances by master and place, nets by their pins, to find what the repair
 # touches.
@@ -43,7 +33,7 @@ proc layout_state {} {
 # router's patches.
 write_db $results/5_4_eco_before.odb
 write_def $results/5_4_eco_before.def
-read_routed_parasitics $results/5_4_eco_before.spef
+read_routed_parasitics $results/5_4_eco_before.def $results/5_4_eco_before.spef
 report_corner_slack "Routed"
 
 # Sign-off's own extraction read hold at FF 7 ps worse than this one (a
@@ -120,6 +110,6 @@ if {!$missed} {
   write_db $results/5_route.odb
   write_def $results/5_route.def
 
-  read_routed_parasitics $results/5_4_eco_after.spef
+  read_routed_parasitics $results/5_route.def $results/5_4_eco_after.spef
   report_corner_slack "After ECO"
 }

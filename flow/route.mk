@@ -19,6 +19,10 @@ ROUTE_SETTINGS := \
 # already met hold.
 ROUTE_SETTINGS += SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=5
 
+# Routed parasitics
+# Routed timing reads parasitics from the open extractor, as sign-off does.
+ROUTE_SETTINGS += EXTRACT_EXE=$(shell command -v openroad)
+
 # Global route
 ROUTE_SETTINGS += \
   PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/route_setup.tcl \
@@ -61,7 +65,7 @@ $(FLOW_RESULTS)/5_2_route.odb: $(STAMPS)/detail_route.sha
 	$(ROUTE_FLOW) do-5_2_route do-5_3_fillcell
 
 # ECO on the routed database
-$(STAMPS)/eco.sha: $(FLOW_RESULTS)/5_2_route.odb flow/eco.tcl flow/route_pin_vias.tcl FORCE
+$(STAMPS)/eco.sha: $(FLOW_RESULTS)/5_2_route.odb flow/eco.tcl flow/route_pin_vias.tcl flow/route_report.tcl flow/extract.tcl FORCE
 	$(call stamp,$(ROUTE_SETTINGS))
 
 $(FLOW_RESULTS)/5_route.odb: $(STAMPS)/eco.sha
@@ -71,7 +75,7 @@ $(FLOW_RESULTS)/5_route.odb: $(STAMPS)/eco.sha
 	grep -h "FLW-09[45]" $(FLOW_LOGS)/5_4_eco.log
 
 # Fill, final netlist and DEF, GDS
-$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb flow/final_report.tcl flow/final_timing.tcl
+$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb flow/final_report.tcl flow/final_timing.tcl flow/extract.tcl
 	rm -f $(FLOW_RESULTS)/6_* $(FLOW_LOGS)/6_*
 	$(ROUTE_FLOW) do-finish
 	grep -h "FLW-0941" $(FLOW_LOGS)/6_report.log
