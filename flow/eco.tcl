@@ -8,6 +8,7 @@ source [file dirname [info script]]/route_pin_vias.tcl
 
 set results $::env(RESULTS_DIR)
 set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
 
 # Layout as it stands
 # Instances by master and place, nets by their pins, to find what the repair
@@ -36,10 +37,8 @@ write_def $results/5_4_eco_before.def
 read_routed_parasitics $results/5_4_eco_before.def $results/5_4_eco_before.spef
 report_corner_slack "Routed"
 
-# Sign-off's own extraction read hold at FF 7 ps worse than this one (a
-# memory write-data pin at -2.4 ps where this read +4.7 ps), so hold gets a
-# margin of 10 ps here (slack from the timer is in seconds).
-set hold_margin 10
+# Hold margin, in ps
+set hold_margin $::env(ECO_HOLD_MARGIN)
 set missed 0
 foreach corner $::env(CORNERS) {
   if {[sta::worst_slack_scene [sta::find_scene $corner] max] < 0} {
@@ -59,7 +58,9 @@ if {!$missed} {
   lassign [layout_state] insts_before nets_before
   global_route -start_incremental
 
-  repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $hold_margin -verbose
+  # Only the ends under the margin get cells. By default the repair also pads
+  # ends that already meet it, which took 1,351 buffers for two such ends.
+  repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $hold_margin -hold_missed_only -verbose
 
   # Only new and changed cells move
   set locked {}
@@ -92,13 +93,24 @@ if {!$missed} {
         set touched 1
       }
     }
+    if {!$touched} continue
+    # The repair itself removes the wires of some nets that it changes.
     set wire [[$block findNet $name] getWire]
-    if {$touched && $wire ne "NULL"} {
+    if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
-      incr rerouted
+    }
+    incr rerouted
+  }
+  set added 0
+  set added_area 0.0
+  dict for {name state} $insts_after {
+    if {![dict exists $insts_before $name]} {
+      set master [[$block findInst $name] getMaster]
+      incr added
+      set added_area [expr {$added_area + [$master getWidth] * [$master getHeight] / double([$block getDbUnitsPerMicron]) ** 2}]
     }
   }
-  utl::info FLW 951 "ECO changed [dict size $changed] cells; $rerouted nets are routed again"
+  utl::info FLW 951 "ECO changed [dict size $changed] cells ($added new, [format %.1f $added_area] um2); $rerouted nets are routed again"
 
   global_route -end_incremental
   block_memory_pin_vias

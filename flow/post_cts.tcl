@@ -1,6 +1,7 @@
 # Memories onto the register tree, then timing repair
 
 source [file dirname [info script]]/route_report.tcl
+source [file dirname [info script]]/memory_hold.tcl
 
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
@@ -103,7 +104,9 @@ estimate_parasitics -placement
 report_corner_slack "Clock tree"
 
 # Setup and hold at both corners
+set_memory_hold_margin
 repair_timing_helper
+clear_memory_hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -15,9 +15,13 @@ ROUTE_SETTINGS := \
   FUNCTIONAL_SDC=$(CURDIR)/$(FUNC_SDC)
 
 # Timing repair, in ps
-# A hold margin of 15 ps tripled the hold buffers, mostly on scan paths that
-# already met hold.
-ROUTE_SETTINGS += SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=5
+# Routed hold keeps 10 ps beyond the uncertainty, as room for the top's flat
+# timing, which reads hold inside a block a few ps worse. The repairs before
+# routing aim 4 ps further, which is what the estimates there read better
+# than the routed extraction at 99% of the flop inputs. The memories' inputs
+# read up to 19 ps better, so their clock pins get a hold uncertainty of
+# 10 + 16 ps for those repairs (runs/hold_before_routing.rst).
+ROUTE_SETTINGS += SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=14 MEMORY_HOLD_UNCERTAINTY=26 ECO_HOLD_MARGIN=10
 
 # Routed parasitics
 # Routed timing reads parasitics from the open extractor, as sign-off does.
@@ -39,7 +43,7 @@ ROUTE_SETTINGS += \
 ROUTE_FLOW = $(FLOW) $(ROUTE_SETTINGS)
 
 # Each stage starts from the one before it and clears what came after.
-$(STAMPS)/cts.sha: $(FLOW_RESULTS)/3_place.odb flow/cts.tcl flow/post_cts.tcl flow/route_report.tcl $(FUNC_SDC) FORCE
+$(STAMPS)/cts.sha: $(FLOW_RESULTS)/3_place.odb flow/cts.tcl flow/post_cts.tcl flow/route_report.tcl flow/memory_hold.tcl $(FUNC_SDC) FORCE
 	$(call stamp,$(ROUTE_SETTINGS) $(DONT_USE))
 
 $(FLOW_RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
@@ -48,7 +52,8 @@ $(FLOW_RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
 	$(call layout_log_check,$(FLOW_LOGS)/4_*.log)
 	grep -h "FLW-094[0-3]" $(FLOW_LOGS)/4_1_cts.log
 
-$(STAMPS)/global_route.sha: $(FLOW_RESULTS)/4_cts.odb flow/route_setup.tcl flow/route_pin_vias.tcl flow/route_global.tcl FORCE
+$(STAMPS)/global_route.sha: $(FLOW_RESULTS)/4_cts.odb flow/route_setup.tcl flow/route_pin_vias.tcl flow/route_global.tcl \
+  flow/memory_hold.tcl flow/route_report.tcl FORCE
 	$(call stamp,$(ROUTE_SETTINGS))
 
 $(FLOW_RESULTS)/5_1_grt.odb: $(STAMPS)/global_route.sha
