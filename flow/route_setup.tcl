@@ -6,6 +6,14 @@ source [file dirname [info script]]/memory_hold.tcl
 # Clock trunk on M5 to M7
 set_routing_layers -clock M5-M7
 
+# Capacity above the cell pins
+# M5 to M7 carry no cell pins, so they keep less in reserve for pin access
+# than the platform's 0.25 on every layer. With 0.25, one M6 edge at the
+# east side of the working memory A, where the adaptation logic under the
+# response memory reaches the working memories' channel, stayed one track
+# over (runs/route_overflow.rst).
+set_global_routing_layer_adjustment M5-M7 0.15
+
 block_memory_pin_vias
 
 # Repair after global routing
