@@ -92,7 +92,6 @@ check-floorplan: $(FLOW_RESULTS)/3_place.def
 check-vt: $(FLOW_RESULTS)/3_place.def
 	python3 scripts/check_vt_share.py $<
 
-# Each own check must fail on its bad case
 # Each own check must fail on its bad case, with its own verdict line.
 check-own-fails:
 	mkdir -p $(BUILD)/own
@@ -107,6 +106,11 @@ check-own-fails:
 	patch -s -d $(BUILD)/own/bad_rtl -p1 < tests/xcheck/bad_reset.patch
 	! tools/xcheck.sh $(BUILD)/own/bad_rtl > $(BUILD)/own/bad_reset.log 2>&1
 	grep -q "^XCHECK FAIL" $(BUILD)/own/bad_reset.log
+	! python3 scripts/timing_correlation.py tests/checks/correlation_off/signoff \
+	  $(sort $(wildcard tests/checks/correlation_off/flow/*.log)) > $(BUILD)/own/correlation_off.log 2>&1
+	grep -q "^FAIL timing correlation: 1 figures differ" $(BUILD)/own/correlation_off.log
+	! python3 scripts/worst_paths.py tests/checks/truncated_timing > $(BUILD)/own/truncated_timing.log 2>&1
+	grep -q "^worst paths: FAIL" $(BUILD)/own/truncated_timing.log
 	@echo "the own checks fail on their bad cases"
 
 # Four-state reset check of the RTL
@@ -153,11 +157,15 @@ clean:
 # Layout after placement, and the hand-off views
 include flow/route.mk
 include flow/handoff.mk
+include flow/picture.mk
 
 # Whole sign-off on the routed layout, with the own checks that it leaves out
+# and the flow's timing against it
+SIGNOFF_FLAGS ?=
 signoff: gds check-clock-tree check-scan check-floorplan check-vt xcheck
 	python3 scripts/check_vt_share.py $(FLOW_RESULTS)/6_final.def
-	signoff run $(SIGNOFF) --out $(BUILD)/signoff/full -j 4
+	signoff run $(SIGNOFF) --out $(BUILD)/signoff/full -j 4 $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory check-correlation
 
-signoff-record: gds
-	signoff run $(SIGNOFF) --out $(BUILD)/signoff/full -j 4 --record
+signoff-record: SIGNOFF_FLAGS += --record
+signoff-record: signoff

@@ -1,6 +1,6 @@
 # Layout after placement: clock tree, routing, ECO, fill and GDS
 
-.PHONY: cts global-route detail-route eco final gds route check-clock-tree check-scan check-route-fails
+.PHONY: cts global-route detail-route eco final gds route check-clock-tree check-scan check-route-fails check-correlation
 
 include tools/route.mk
 
@@ -141,3 +141,24 @@ check-route-fails: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v $(SCAN_
 	! $(call scan_simulation,$(SCAN_DIR)/broken.f,$(SCAN_CHAINS),$(SCAN_DIR)/broken.log)
 	grep -h "differ" $(SCAN_DIR)/broken.log
 	@echo "the clock tree and scan checks fail on their bad cases"
+
+# Flow's final timing against the sign-off run's
+# One timer session for each mode and corner, on the final SPEF, as sign-off
+# times them. It fails where a worst slack differs by more than 2 ps.
+CORRELATION_DIR := $(BUILD)/correlation
+CORRELATION_RUN ?= $(BUILD)/signoff/full
+correlation_libs = $(foreach vt,$(SYNTH_VTS),$(foreach group,INVBUF SIMPLE AO OA SEQ,\
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_$(1)_nldm_*.lib*))) $(MEMORY_LIBS)
+CORRELATION_LOGS := $(foreach mode,func shift,$(foreach corner,SS FF,$(CORRELATION_DIR)/$(mode)_$(corner).log))
+
+$(CORRELATION_DIR)/%.log: $(FLOW_RESULTS)/6_final.def scripts/timing_correlation.tcl
+	@mkdir -p $(CORRELATION_DIR)
+	CORRELATION_MODE=$(firstword $(subst _, ,$*)) CORRELATION_LIBS="$(call correlation_libs,$(lastword $(subst _, ,$*)))" \
+	  CORRELATION_ODB=$(FLOW_RESULTS)/6_final.odb CORRELATION_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  CORRELATION_SDC=constraints/req_engine_$(firstword $(subst _, ,$*)).sdc \
+	  $(LAYOUT) -exit -no_splash -threads 4 scripts/timing_correlation.tcl > $@.partial 2>&1 \
+	  || (tail -5 $@.partial; exit 1)
+	mv $@.partial $@
+
+check-correlation: $(CORRELATION_LOGS)
+	python3 scripts/timing_correlation.py $(CORRELATION_RUN) $(CORRELATION_LOGS) --table $(CORRELATION_DIR)/table.rst
