@@ -111,6 +111,10 @@ check-own-fails:
 	grep -q "^FAIL timing correlation: 1 figures differ" $(BUILD)/own/correlation_off.log
 	! python3 scripts/worst_paths.py tests/checks/truncated_timing > $(BUILD)/own/truncated_timing.log 2>&1
 	grep -q "^worst paths: FAIL" $(BUILD)/own/truncated_timing.log
+	! python3 scripts/congestion_picture.py --def tests/checks/truncated_guide/block.def \
+	  --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef --guide tests/checks/truncated_guide/route.guide \
+	  --tracks 8.9 --title "truncated guide" --out $(BUILD)/own/truncated_guide.png > $(BUILD)/own/truncated_guide.log 2>&1
+	grep -q "^congestion picture: FAIL .*route.guide:31: can't read guide of net" $(BUILD)/own/truncated_guide.log
 	@echo "the own checks fail on their bad cases"
 
 # Four-state reset check of the RTL

@@ -1,6 +1,6 @@
-# Layout picture for the README, and the worst-path excerpt of the sign-off run
+# Layout pictures, and the worst-path excerpt of the sign-off run
 
-.PHONY: picture worst-paths
+.PHONY: picture congestion-pictures worst-paths
 
 # The picture is drawn from whatever routed DEF is there; it never rebuilds the layout.
 PICTURE_COMMIT ?= $(shell git rev-parse --short HEAD)
@@ -11,6 +11,26 @@ picture:
 	@test -f $(FLOW_RESULTS)/6_final.def || { echo "$(FLOW_RESULTS)/6_final.def is missing: make gds first"; exit 1; }
 	python3 scripts/layout_picture.py --def $(FLOW_RESULTS)/6_final.def $(addprefix --lef ,$(PICTURE_LEFS)) \
 	  --commit $(PICTURE_COMMIT) --stage routed --out doc/images/routed.png
+
+# M6 demand after global routing
+# The router writes its congestion report only while an edge is over, so it
+# is marked only when the final congestion table in the log has a non-zero
+# total. M6 has 8.9 tracks across a 0.57 um gcell at its 0.064 um pitch.
+CONGESTION_INPUTS := $(FLOW_RESULTS)/5_1_grt.def $(FLOW_RESULTS)/route.guide $(FLOW_LOGS)/5_1_grt.log
+CONGESTION_TRACKS := 8.9
+CONGESTION_PICTURE ?= doc/images/congestion.png
+CONGESTION_ADJUSTMENT = $(shell sed -n 's/^set_global_routing_layer_adjustment M5-M7 \([0-9.]*\)$$/\1/p' flow/route_setup.tcl)
+
+congestion-pictures:
+	@for file in $(CONGESTION_INPUTS); do test -f $$file || { echo "$$file is missing: make global-route first"; exit 1; }; done
+	@test -n "$(CONGESTION_ADJUSTMENT)" || { echo "no M5-M7 adjustment in flow/route_setup.tcl"; exit 1; }
+	overflow=$$(awk '/GRT-0096/ {table = 1} table && $$1 == "Total" {print $$NF; exit}' $(FLOW_LOGS)/5_1_grt.log); \
+	  python3 scripts/congestion_picture.py --def $(FLOW_RESULTS)/5_1_grt.def --guide $(FLOW_RESULTS)/route.guide \
+	  $(addprefix --lef ,$(filter $(PLATFORM_DIR)/lef/fake%,$(PICTURE_LEFS))) \
+	  $$(test "$${overflow:-1}" = 0 || echo --report $(FLOW_REPORTS)/congestion.rpt) \
+	  --layer M6 --tracks $(CONGESTION_TRACKS) --adjustment $(CONGESTION_ADJUSTMENT) \
+	  --title "M6 demand after global routing at $(PICTURE_COMMIT), layer adjustment $(CONGESTION_ADJUSTMENT)" \
+	  --out $(CONGESTION_PICTURE)
 
 # Worst paths
 # Ten endpoints of mode func, setup at SS and hold at FF, timed on the final

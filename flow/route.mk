@@ -56,8 +56,11 @@ $(STAMPS)/global_route.sha: $(FLOW_RESULTS)/4_cts.odb flow/route_setup.tcl flow/
   flow/memory_hold.tcl flow/route_report.tcl FORCE
 	$(call stamp,$(ROUTE_SETTINGS))
 
+# The router writes its congestion report only while an edge is over, so an
+# old one is removed first.
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/$(TOP)/base
 $(FLOW_RESULTS)/5_1_grt.odb: $(STAMPS)/global_route.sha
-	rm -f $(FLOW_RESULTS)/[56]_* $(FLOW_LOGS)/[56]_*
+	rm -f $(FLOW_RESULTS)/[56]_* $(FLOW_LOGS)/[56]_* $(FLOW_REPORTS)/congestion*.rpt
 	$(ROUTE_FLOW) do-5_1_grt
 	$(call layout_log_check,$(FLOW_LOGS)/5_1_*.log)
 	grep -h "FLW-0941" $(FLOW_LOGS)/5_1_grt.log
