@@ -5,8 +5,8 @@ Runs
 Every run below went through detailed placement with the hooks in ``flow/``.
 Slack is setup at the slow corner with ideal clocks, 5% derates and 30 ps of
 uncertainty, before any timing repair, for the runs that stopped at placement. The routed
-run's figures are from the sign-off run (``first_signoff.rst``); its
-overflow column counts the global router's edges left one track over its
+runs' figures are from their sign-off runs unless marked as the flow's. The
+overflow column counts the tracks that the global router left over its
 adjusted capacity, which detailed routing resolved with no violation.
 
 .. list-table::
@@ -116,3 +116,29 @@ adjusted capacity, which detailed routing resolved with no violation.
      - 56.2%
      - 16.5%
      - ``final_signoff.rst``, with ``ir_drop.rst`` and ``hold_eco.rst``
+   * - memories_paired
+     - 2
+     - GDS, flow figures only
+     - 80,244
+     - 30,717
+     - +43.0 (flow)
+     - 0.00
+     - +12.3 at FF (flow)
+     - 1 at global route (M6)
+     - 0 (router)
+     - 58.7%
+     - 10.0%
+     - ``route_overflow.rst``, ``hold_before_routing.rst``
+   * - closure
+     - 2
+     - GDS, whole sign-off (SIGNOFF PASS)
+     - 78,867
+     - 30,717
+     - +43.8
+     - 0.00
+     - +11.2 at FF
+     - 0
+     - 0
+     - 58.3%
+     - 10.2%
+     - ``closure_signoff.rst``, with ``timing_correlation.rst``, ``route_overflow.rst`` and ``hold_before_routing.rst``
