@@ -166,7 +166,9 @@ include flow/picture.mk
 # Whole sign-off on the routed layout, with the own checks that it leaves out
 # and the flow's timing against it
 SIGNOFF_FLAGS ?=
+# The hand-off views are built first, for the sign-off's rebuilt check.
 signoff: gds check-clock-tree check-scan check-floorplan check-vt xcheck
+	$(MAKE) --no-print-directory handoff-views
 	python3 scripts/check_vt_share.py $(FLOW_RESULTS)/6_final.def
 	signoff run $(SIGNOFF) --out $(BUILD)/signoff/full -j 4 $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory check-correlation

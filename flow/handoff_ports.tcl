@@ -1,0 +1,130 @@
+# Port timing at one corner, flat from the routed netlist or through the
+# block's Liberty view, for the comparison of the two
+
+set side $::env(HANDOFF_SIDE)
+set cell $::env(HANDOFF_CELL)
+foreach library $::env(HANDOFF_LIBS) {
+  read_liberty $library
+}
+
+# Design
+# The view is timed as an instance in a top of the block's own ports.
+if {$side eq "flat"} {
+  read_verilog $::env(HANDOFF_NETLIST)
+  link_design $cell
+  read_spef $::env(HANDOFF_SPEF)
+} else {
+  set in [open $::env(HANDOFF_NETLIST)]
+  set header ""
+  while {[gets $in line] >= 0 && ![regexp {\);\s*$} $line]} { append header $line }
+  append header $line
+  set declarations {}
+  while {[gets $in line] >= 0 && ([string trim $line] eq "" || [regexp {^\s*(input|output)\s} $line])} {
+    if {[string trim $line] ne ""} { lappend declarations [string trim $line] }
+  }
+  close $in
+  if {![regexp "module\\s+$cell\\s*\\((.*)\\);" $header -> names]} {
+    puts "FAIL no module header of $cell in $::env(HANDOFF_NETLIST)"
+    exit 1
+  }
+  set names [lmap name [split $names ,] { string trim $name }]
+  set connections [lmap name $names { format ".%s(%s)" $name $name }]
+  set out [open $::env(HANDOFF_WRAPPER) w]
+  puts $out "module ${cell}_top ([join $names {, }]);"
+  foreach declaration $declarations { puts $out "  $declaration" }
+  puts $out "  $cell u_block ([join $connections {, }]);"
+  puts $out "endmodule"
+  close $out
+  read_verilog $::env(HANDOFF_WRAPPER)
+  link_design ${cell}_top
+}
+
+# Constraints of the views, ports at the clock's edge
+# The views' own constraints set derates, loads and exceptions. Uncertainty is
+# left to the top, and every port is timed from the edge at the clock pin.
+set ::clock_tree_built 1
+source $::env(HANDOFF_SDC)
+set_propagated_clock [all_clocks]
+set_clock_uncertainty 0 [all_clocks]
+set clock [lindex [all_clocks] 0]
+set period [get_property $clock period]
+set sources [lmap pin [get_property $clock sources] { get_full_name $pin }]
+set inputs {}
+set outputs {}
+foreach port [get_ports *] {
+  if {[get_full_name $port] in $sources} continue
+  if {[get_property $port direction] eq "input"} { lappend inputs $port } else { lappend outputs $port }
+}
+set_input_delay 0 -clock $clock $inputs
+set_output_delay 0 -clock $clock $outputs
+
+# Worst path of a port, with 1 where it starts or ends at a memory
+set memories $::env(HANDOFF_MEMORIES)
+proc worst {port side direction} {
+  set ends [expr {$direction eq "input" ? "-from" : "-to"}]
+  set path [lindex [find_timing_paths $ends $port -path_delay $side] 0]
+  if {$path eq ""} { return {} }
+  set memory 0
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[$pin is_top_level_port]} continue
+    if {[get_property [$pin instance] ref_name] in $::memories} { set memory 1 }
+  }
+  return [list [get_property $path slack] $memory]
+}
+
+# Bounds that ignore the clock latency
+# A view carries them as clocked arcs, so the flat side reports the bound and
+# is then timed without it, to compare like with like.
+if {$side eq "flat"} {
+  foreach name $::env(HANDOFF_BOUNDED) {
+    set found [worst [get_ports $name] max input]
+    if {![llength $found]} {
+      puts "FAIL $name has no bounded path"
+      exit 1
+    }
+    puts [format "BOUND %s %.2f" $name [expr {$period - [lindex $found 0]}]]
+    unset_path_exceptions -setup -from [get_ports $name]
+  }
+}
+
+# Setup and hold of the inputs, clock-to-output of the outputs, in ps from
+# the edge at the clock pin
+proc report_ports {} {
+  foreach port [concat $::inputs $::outputs] {
+    set name [get_full_name $port]
+    set direction [get_property $port direction]
+    foreach side {max min} {
+      set found [worst $port $side $direction]
+      if {$direction eq "input"} {
+        set check [expr {$side eq "max" ? "setup" : "hold"}]
+      } else {
+        set check [expr {$side eq "max" ? "output_max" : "output_min"}]
+      }
+      if {![llength $found]} {
+        puts "PORT $::side $name $check none"
+        continue
+      }
+      lassign $found slack memory
+      set value [expr {$side eq "min" ? ($direction eq "input" ? -$slack : $slack) : $::period - $slack}]
+      puts [format "PORT %s %s %s %.2f %d" $::side $name $check $value $memory]
+    }
+  }
+}
+report_ports
+
+# Clock insertion to the sinks
+if {$side eq "flat"} {
+  sta::redirect_string_begin
+  report_clock_latency -clock $clock -digits 2
+  set text [sta::redirect_string_end]
+  set rising [string range $text [string first "rise -> rise" $text] [string first "fall -> fall" $text]]
+  if {![regexp {\s(-?[\d.]+)\s+network latency (\S+)\n\s+(-?[\d.]+) network latency (\S+)\n} $rising -> early early_pin late late_pin]} {
+    puts "FAIL unparsed clock latency report:\n$text"
+    exit 1
+  }
+  foreach {label time name} [list min $early $early_pin max $late $late_pin] {
+    set memory [expr {[get_property [get_cells -of_objects [get_pins $name]] ref_name] in $memories}]
+    puts "INSERTION $label $time $name $memory"
+  }
+}
