@@ -7,3 +7,10 @@ SIMULATOR := poppy
 define scan_simulation
 	$(SIMULATOR) sim -f $(1) --top scan_shift_tb -nospecify --seed 1 --threads $(THREADS) $(2) > $(3) 2>&1
 endef
+
+# Idle activity of the final netlist, for the power at idle. The flops start
+# from random values and the other registers from 0: a register without a
+# reset would otherwise hold X, and X beside a running counter reads as activity.
+define idle_simulation
+	$(SIMULATOR) sim -f $(1) --top idle_power_tb -nospecify --seed 1 --threads $(THREADS) -initreg random:1 --x-initial 0 $(2) > $(3) 2>&1
+endef
