@@ -115,6 +115,9 @@ check-own-fails:
 	  --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef --guide tests/checks/truncated_guide/route.guide \
 	  --tracks 8.9 --title "truncated guide" --out $(BUILD)/own/truncated_guide.png > $(BUILD)/own/truncated_guide.log 2>&1
 	grep -q "^congestion picture: FAIL .*route.guide:31: can't read guide of net" $(BUILD)/own/truncated_guide.log
+	! python3 scripts/pin_table.py tests/checks/truncated_abstract.lef --verilog rtl/req_engine.v \
+	  --output $(BUILD)/own/truncated_abstract.rst > $(BUILD)/own/truncated_abstract.log 2>&1
+	grep -q "^FAIL pin table: " $(BUILD)/own/truncated_abstract.log
 	@echo "the own checks fail on their bad cases"
 
 # Four-state reset check of the RTL
@@ -161,6 +164,7 @@ clean:
 # Layout after placement, and the hand-off views
 include flow/route.mk
 include flow/handoff.mk
+include flow/integration.mk
 include flow/picture.mk
 
 # Whole sign-off on the routed layout, with the own checks that it leaves out

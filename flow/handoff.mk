@@ -152,13 +152,15 @@ HANDOFF_PORT_LOGS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/ports_f
 port_timing = python3 scripts/port_timing.py $(foreach corner,$(1),--corner $(lastword $(subst :, ,$(corner))) \
   $(HANDOFF_WORK)/ports_flat_$(lastword $(subst :, ,$(corner))).log $(HANDOFF_WORK)/ports_view_$(firstword $(subst :, ,$(corner))).log \
   $(HANDOFF)/$(TOP)_$(firstword $(subst :, ,$(corner))).lib) \
-  --sdc $(HANDOFF_WORK)/ports.sdc --layout $(FLOW_RESULTS)/6_final.odb
+  --sdc $(HANDOFF_WORK)/ports.sdc --layout $(FLOW_RESULTS)/6_final.odb $(if $(LAYOUT_COMMIT),--commit $(LAYOUT_COMMIT))
 
 $(HANDOFF)/port_timing.rst: $(HANDOFF_PORT_LOGS) $(HANDOFF_LIBERTY) scripts/port_timing.py
 	$(call port_timing,$(foreach corner,$(HANDOFF_CORNERS),$(corner):$(corner))) --table $@.partial
 	mv $@.partial $@
 
 # Views for the repository
+# LAYOUT_COMMIT names the commit whose flow built the layout, where the
+# checkout is not that commit.
 views: handoff-views $(HANDOFF)/port_timing.rst
 	mkdir -p views
 	cp $(HANDOFF)/$(TOP).lef $(HANDOFF_LIBERTY) $(HANDOFF)/port_timing.rst views/

@@ -1,0 +1,42 @@
+# Figures of the routed block for the integration notes: the pin table of the
+# hand-off abstract and the power at idle.
+
+.PHONY: pin-table idle-power
+
+# Pin table
+doc/pin_table.rst: $(HANDOFF)/$(TOP).lef scripts/pin_table.py rtl/req_engine.v
+	python3 scripts/pin_table.py $< --cell $(TOP) --verilog rtl/req_engine.v --output $@
+
+pin-table: doc/pin_table.rst
+
+# Idle activity of the final netlist
+# The bench runs one segment and then offers nothing. Its window of cell pin
+# activity is what the power at idle is computed from. Like the hand-off
+# views, these targets take the routed layout as it is and never rebuild it.
+IDLE_DIR := $(BUILD)/idle
+IDLE_SOURCES := tests/power/idle_power_tb.sv $(foreach m,$(MEMORY_LIBS),models/$(basename $(notdir $(m))).v)
+
+ifdef idle_simulation
+$(IDLE_DIR)/idle.vcd: $(HANDOFF_WORK)/routed.sha $(IDLE_SOURCES) $(SCAN_DIR)/cells.f
+	mkdir -p $(IDLE_DIR)
+	rm -f $@
+	printf '%s\n' -f $(abspath $(SCAN_DIR))/cells.f $(abspath $(IDLE_SOURCES) $(FLOW_RESULTS)/6_final.v) > $(IDLE_DIR)/idle.f
+	$(call idle_simulation,$(IDLE_DIR)/idle.f,+vcd=$@,$(IDLE_DIR)/simulation.log); \
+	  status=$$?; grep -hi "idle window\|error" $(IDLE_DIR)/simulation.log; test $$status -eq 0 -a -s $@
+else
+$(IDLE_DIR)/idle.vcd:
+	@echo "FAIL idle power: no simulator command for the idle activity (idle_simulation)"; exit 1
+endif
+
+# Idle power at the typical corner
+idle_libs = $(foreach vt,$(SYNTH_VTS),$(foreach group,INVBUF SIMPLE AO OA SEQ,\
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_TT_nldm_*.lib*))) $(MEMORY_LIBS)
+
+$(IDLE_DIR)/power.log: $(IDLE_DIR)/idle.vcd scripts/idle_power.tcl
+	IDLE_NETLIST=$(FLOW_RESULTS)/6_final.v IDLE_SPEF=$(FLOW_RESULTS)/6_final.spef IDLE_VCD=$< \
+	  IDLE_SCOPE=idle_power_tb/dut IDLE_LIBS="$(idle_libs)" \
+	  sta -exit -no_splash scripts/idle_power.tcl > $@.partial 2>&1; \
+	  status=$$?; grep -h "^idle power\|^FAIL" $@.partial; test $$status -eq 0
+	mv $@.partial $@
+
+idle-power: $(IDLE_DIR)/power.log
