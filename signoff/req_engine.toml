@@ -78,3 +78,16 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "while shifting, the reset still clears only the synchronizer, whose flops are not on a chain"
+
+# Hand-off views, built again from the routed layout by make signoff
+[[rebuilt]]
+committed = "views/req_engine.lef"
+built = "build/handoff/req_engine.lef"
+
+[[rebuilt]]
+committed = "views/req_engine_SS.lib"
+built = "build/handoff/req_engine_SS.lib"
+
+[[rebuilt]]
+committed = "views/req_engine_FF.lib"
+built = "build/handoff/req_engine_FF.lib"
