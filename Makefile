@@ -43,6 +43,7 @@ $(STAMPS)/synth.sha: $(RTL_FILES) tools/synth.tcl $(FUNC_SDC) FORCE
 synth: $(SYNTH_DIR)/$(TOP).v
 
 include tools/tools.mk
+include tests/formal/formal.mk
 
 # Layout settings
 # The platform sets its own list of barred cells, so ours goes on the command line.
@@ -118,6 +119,15 @@ check-own-fails:
 	! python3 scripts/pin_table.py tests/checks/truncated_abstract.lef --verilog rtl/req_engine.v \
 	  --output $(BUILD)/own/truncated_abstract.rst > $(BUILD)/own/truncated_abstract.log 2>&1
 	grep -q "^FAIL pin table: " $(BUILD)/own/truncated_abstract.log
+	! $(MAKE) --no-print-directory formal-adapt_fft adapt_fft_PATCHES=tests/checks/adapt_fft_late_save.patch \
+	  FORMAL_DIR=$(BUILD)/own/formal > $(BUILD)/own/adapt_fft_late_save.log 2>&1
+	grep -q "^FORMAL FAIL adapt_fft" $(BUILD)/own/adapt_fft_late_save.log
+	! $(MAKE) --no-print-directory formal-bin_multiply bin_multiply_PATCHES=tests/checks/bin_multiply_imaginary.patch \
+	  FORMAL_DIR=$(BUILD)/own/formal > $(BUILD)/own/bin_multiply_imaginary.log 2>&1
+	grep -q "^FORMAL FAIL bin_multiply" $(BUILD)/own/bin_multiply_imaginary.log
+	! $(MAKE) --no-print-directory formal-adapt_bins adapt_bins_TASKS=short_reset \
+	  FORMAL_DIR=$(BUILD)/own/formal > $(BUILD)/own/short_reset.log 2>&1
+	grep -q "^FORMAL FAIL adapt_bins short_reset" $(BUILD)/own/short_reset.log
 	@echo "the own checks fail on their bad cases"
 
 # Four-state reset check of the RTL
@@ -145,7 +155,7 @@ check-units:
 	$(MAKE) -C tests/unit/bin_stage run BUILD=$(UNIT_BUILD)/bin_stage
 
 # The test command: every step runs, and the last line counts them
-CHECK_STEPS := signoff-design check-model check-units xcheck place equivalence early \
+CHECK_STEPS := signoff-design check-model check-units xcheck formal place equivalence early \
   check-floorplan check-vt check-own-fails
 
 check:
