@@ -3,7 +3,7 @@
 set -u
 
 missing=""
-for program in gatesyn laypnr poppy eqcheck signoff openroad sta yosys klayout; do
+for program in gatesyn laypnr poppy eqcheck signoff openroad sta yosys sby z3 klayout; do
   command -v "$program" > /dev/null 2>&1 || missing="$missing $program"
 done
 
@@ -12,4 +12,4 @@ if [ -n "$missing" ]; then
   echo "these are not Debian packages: install them on the machine, see tools/README.rst" >&2
   exit 1
 fi
-echo "machine tools found: gatesyn laypnr poppy eqcheck signoff openroad sta yosys klayout"
+echo "machine tools found: gatesyn laypnr poppy eqcheck signoff openroad sta yosys sby z3 klayout"
