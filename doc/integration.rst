@@ -2,82 +2,441 @@
 Chip integration
 =================
 
-The engine is a hard block of about 232 x 116 um of core that the top places
-32 times in each of four engine rows. This page lists what the top needs to
-place it, clock it, reset it, test it and power it. Port functions are in
-:doc:`interface`.
+The engine is a flat hard block that the top places 128 times, 32 in each of
+four engine rows. Samples arrive from the distributor at its west edge,
+equalized samples leave for the merge at its east edge, and the downstream
+equalizer returns its error beats at the north edge from across the row.
+Clock, reset and scan are on the south edge, with ``clk`` at the south-west
+corner. Inside, signals use M1 to M7 and the supply grid M1, M2 and M5 to M9,
+and the top sees the block through its LEF abstract and its SS and FF
+Liberty views. Port functions are in :doc:`interface`.
 
-Pins
-====
+The measured figures on this page come from the routed layout of commit
+2cec81e (the same layout as 9f05ca5's, from which the committed views were
+written): its hand-off views, the flow's own logs, the sign-off's checks of
+the same layout and ``make idle-power``. Each section says which. The port
+budgets are the constraints', and the latency and the configuration are the
+specification's.
+
+Outline and pins
+================
+
+The abstract of the routed layout (``build/handoff/req_engine.lef``, written
+by ``make handoff``) gives the outline and every pin. Its origin is the
+south-west corner of the die. The core, which holds every cell, tap, rail and
+memory, lies 1.08 um inside the outline on every side. The table below is
+generated from the abstract by ``scripts/pin_table.py`` (``make
+pin-table``), which also checks every pin against the ports of
+``rtl/req_engine.v``.
+
+.. include:: pin_table.rst
+
+Signal pins sit on the M4 and M5 tracks counted from the block's origin
+(48 nm pitch, first track at 12 nm). With the platform's tracks at the top,
+each engine must be placed with its origin on a multiple of 48 nm in x and
+y, or its pins fall between the top's tracks.
+
+Each bus lies in index order along its edge, with the control pins of its
+group ahead of bit 0 (``in_valid`` and ``in_kind`` below ``in_data[0]`` on
+the west edge, for example), so a top can run the buses straight across the
+channel. The bit order column gives the sequence from the lowest position.
+
+Supply pins and the top's grid
+==============================
+
+``VDD`` and ``VSS`` are the M9 straps in the table above. They run north to
+south over the height of the core, and the two nets alternate with 1.0 um
+between neighbouring straps. Underneath, the block's grid (``flow/pdn.tcl``)
+is:
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Pins
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of each net (um)
      - Notes
-   * - west
-     - ``in_valid``, ``in_kind[1:0]``, ``in_data[63:0]``, ``in_ready``
-     - from the distributor; 450 ps input and output delay, drivers BUFx4
-       (LVT), 10 fF loads
-   * - east
-     - ``out_valid``, ``out_status``, ``out_data[15:0]``
-     - to the merge; 450 ps output delay
-   * - north
-     - ``err_valid``, ``err_data[15:0]``
-     - from the downstream equalizer across the engine row; 550 ps input
-       delay
-   * - south
-     - ``clk`` (west end), ``rst_n``, ``scan_en``, ``scan_in[7:0]``,
-       ``scan_out[7:0]``
-     - ``clk`` where the top's spine ends
+   * - M1, M2
+     - east-west
+     - 0.018
+     - 0.54
+     - rails along the rows
+   * - M5
+     - north-south
+     - 0.12
+     - 5.4
+     - 2.7 over the memories, crossing their M4 supply pins
+   * - M6
+     - east-west
+     - 0.288
+     - 5.4
+     -
+   * - M7
+     - north-south
+     - 0.544
+     - 10.8
+     - 2.7 over the two register files
+   * - M8
+     - east-west
+     - 1.6
+     - 10.8
+     - supply only
+   * - M9
+     - north-south
+     - 1.6
+     - 10.8
+     - supply only; the block's supply pins
 
-Signal pins are on M4 and M5 (layers M1 to M7 carry signals inside). The
-supply pins ``VDD`` and ``VSS`` are M9 straps; M8 and M9 carry power only.
+The abstract obstructs M1 to M9 over the whole outline, so the top can
+neither route nor run a grid of its own through the engine on those layers.
+Its grid reaches the engine from above: straps on the Pad layer, which runs
+east-west, cross the row and drop V9 vias onto every M9 strap they pass. A
+Pad strap over an engine meets all 46 of its supply straps, so the engine's x
+position does not matter to the grid.
+
+The sign-off's ``ir`` check on the layout of 2cec81e feeds each net at its
+23 M9 straps as ideal supplies and measured a static drop of 0.88% (6.2 mV)
+on ``VDD`` and 1.01% (7.1 mV) on ``VSS`` at the workload's power, against a
+limit of 2% a rail. The top's own drop comes on top of that, and so does the
+drop along each M9 strap between the Pad straps that feed it, so the Pad
+straps should cross the engines at a short pitch.
+
+Placement and the engine row
+============================
+
+The block asks for no halo of its own, because its cells, taps and rails
+stop 1.08 um inside its outline. Nothing of the top may be placed or routed
+inside the outline below the Pad layer, and the abstract obstructs the
+implant layers there as well.
+
+Engines cannot abut. Every edge carries pins, and the top reaches them only
+from outside the outline on M4 (west and east) and M5 (north and south). In a
+row the engines therefore stand side by side with a routing channel between
+the east edge of one and the west edge of the next, which carries the output
+of the one to the merge and the sample bus of the other from the
+distributor. The error pins on the north edge and the clock, reset and scan
+pins on the south edge need a channel between the rows as well. The width of
+each channel is the top's choice and follows from the pin spans in the table
+above and the top's own wiring.
+
+The views and checks cover the engine in orientation R0 only.
 
 Clock
 =====
 
-``clk`` is the only clock, 1.0 GHz in function and 100 MHz in scan shift. The
-block's own tree starts at the pin and must stay within 350 ps of insertion
-delay and 80 ps of skew at SS. The port budgets above count from the mean
-clock arrival at the block's registers, so the top balances its spine to that
-arrival, which the block's timing views give.
+``clk`` is the only clock: 1.0 GHz in function and 100 MHz in scan shift.
+It enters on M5 at the south-west corner, where the top's spine should end.
+The block's own tree runs from the pin to every register and memory.
+
+The port budgets below count from the mean clock arrival at the block's
+registers, not from the pin. The top therefore balances its spine so that
+the engine's registers are clocked at the same time as the top's registers
+that launch into or capture from the engine's ports: the clock must reach an
+engine's pin earlier than those registers by the engine's mean insertion
+delay. The port timing of the hand-off views and the clock insertion at each
+corner, which ``make views`` generates for the layout of 2cec81e, are:
+
+.. include:: ../views/port_timing.rst
+
+Port budgets
+============
+
+The budgets come from ``constraints/req_engine_func.sdc`` and
+``constraints/req_engine_shift.sdc``, in ps from the mean clock arrival at
+the registers. Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every
+output drives 10 fF. An input budget is the latest arrival at the pin that
+the block accepts, and an output budget is the time that the top's path from
+the pin to its capturing register may take. Every minimum is 0, so the top
+may change an input at the mean clock arrival, and no output changes before
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Function, 1.0 GHz (min, max)
+     - Shift, 100 MHz (min, max)
+   * - ``in_valid``, ``in_kind``, ``in_data``
+     - west
+     - input 0, 450
+     - input 0, 450
+   * - ``in_ready``
+     - west
+     - output 0, 450
+     - output 0, 450
+   * - ``out_valid``, ``out_status``, ``out_data``
+     - east
+     - output 0, 450
+     - output 0, 450
+   * - ``err_valid``, ``err_data``
+     - north
+     - input 0, 550
+     - input 0, 550
+   * - ``scan_in``
+     - south
+     - input 0, 450
+     - input 0, 3,000
+   * - ``scan_out``
+     - south
+     - output 0, 450
+     - output 0, 3,000
+   * - ``scan_en``
+     - south
+     - input 0, 450
+     - held high
+   * - ``rst_n``
+     - south
+     - at most 1,000 to the synchronizer, no hold check
+     - the same
+
+The clock uncertainty is 30 ps for setup and 10 ps for hold in both modes,
+with 5% on-chip variation (10% on the memories). The error input gets 100 ps
+more than the others because its source sits across the row. In the sign-off's
+functional mode ``scan_en`` is held low, which cuts every scan path, so the
+functional budgets of the scan ports bind only the layout's own timing (which
+leaves ``scan_en`` free) and the Liberty views, which keep them timed.
 
 Reset
 =====
 
-``rst_n`` is asynchronous and active low, and is synchronized inside the
-block. It must be low for at least 16 cycles of ``clk``. The block takes no
-beat while its logic is in reset, and is ready four cycles after the release.
+``rst_n`` is asserted asynchronously and released through a two-flop
+synchronizer. It must stay low for at least 16 cycles of ``clk``, from any
+state. With ``rst_n`` low from cycle r and high again from cycle f (cycles
+counted as in :doc:`interface`), the ports behave as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - While ``rst_n`` is low
+     - After the release
+   * - ``in_ready``
+     - low from r + 2
+     - high from f + 4; a beat offered in that cycle is taken
+   * - ``in_valid``, ``in_kind``, ``in_data``
+     - beats taken in r and r + 1 are lost; none is taken later
+     - taken in every cycle with ``in_ready`` high
+   * - ``out_valid``, ``out_status``
+     - low from r + 2
+     - low until the first output beat or status packet
+   * - ``out_data``
+     - 0 from r + 2
+     - 0 until the first output beat or status packet
+   * - ``err_valid``, ``err_data``
+     - ignored
+     - ignored outside the error cycles of a capture window
+   * - ``scan_out``
+     - the inverted output of the last flop of each chain
+     - the same; it carries meaning only while shifting
+   * - ``scan_en``
+     - must be low in function
+     - must be low in function
+
+After the release the configuration registers hold their reset values, the
+coefficient set is flat (bins 1.0, tail weights 0, set number 0), and the
+response memory is initialized in the background within 255 cycles of the
+first ready cycle. A capture window that falls due before then is skipped.
+The top may write configuration from the first ready cycle on.
+
+``rst_n`` reaches only the synchronizer, whose two flops are not on a scan
+chain, so a reset while shifting leaves the chains alone.
 
 Scan
 ====
 
-Full scan in 8 chains of about equal length with inverting chains
-(``scan_in[i]`` to ``scan_out[i]``). ``scan_en`` high selects shift and also
-forces every clock gate open. The top holds ``scan_en`` low in function.
+Every register except the two synchronizer flops is a scan flop, 15,596 in
+all, in 8 chains from ``scan_in[i]`` to ``scan_out[i]``. The chains were
+stitched by location after a first global placement: the die is cut into 8
+north-south stripes with equal flop counts, chain 0 in the west, and each
+chain runs up the west half of its stripe and down the east half in bands of
+5.4 um. The lengths come from the flow's stitch report of the layout of
+2cec81e (the ``FLW-0921`` lines of the placement log
+``3_1_place_gp_skip_io.log``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Bit at ``scan_out``
+   * - 0
+     - 1,949
+     - inverted
+   * - 1
+     - 1,950
+     - as shifted in
+   * - 2
+     - 1,949
+     - inverted
+   * - 3
+     - 1,950
+     - as shifted in
+   * - 4
+     - 1,949
+     - inverted
+   * - 5
+     - 1,950
+     - as shifted in
+   * - 6
+     - 1,949
+     - inverted
+   * - 7
+     - 1,950
+     - as shifted in
+
+The kit's scan flop has only an inverted output, so each flop drives the next
+one's scan input from QN. A bit shifted into ``scan_in[i]`` is held by the
+k-th flop of the chain inverted k - 1 times, and leaves at ``scan_out[i]``
+after as many rising edges as the chain has flops, inverted if that number is
+odd. Hold repair and buffering put buffers and pairs of inverters between
+some flops of the routed netlist, which change neither the count nor the
+inversion. The order of the flops is the chain of scan-input connections in
+the routed netlist (``6_final.v``), and the stitch report names the first and
+last flop of each chain.
+
+Shift runs in mode ``shift`` at 100 MHz with ``scan_en`` high. ``scan_en``
+selects the scan input of every flop and forces every clock gate open, so
+the gated registers shift too, and it has a buffer tree of its own. The
+sign-off times ``scan_en`` only as a constant (low in function, high in
+shift). Its switching was timed by the layout at 1 GHz with the 450 ps
+budget, so a top that switches it only at shift speed or with the clock
+stopped stays within what was checked. The memories are not tested by scan.
+
+Latency and configuration
+=========================
+
+The latency is fixed at L = 135 cycles. The output beat of the new-data beat
+taken in cycle t carries its samples 0 and 1 in cycle t + 135 and the other
+three pairs in the following three cycles, so the worst sample sees 138
+against the limit of 160. The main path never stalls. A segment takes 72
+history beats at one a cycle and 512 new-data beats on a grid of one every
+four cycles, 2,117 cycles back to back, so at the system's spacing of 2,341
+cycles the intake is idle for about 224 cycles between segments.
+
+The top configures the engine with configuration beats (``in_kind`` 2) while
+the intake is idle, which is after reset and between segments. A
+configuration beat during a segment is a protocol error and aborts the
+segment. The beat writes the register at ``in_data[63:56]`` with the value in
+``in_data[31:0]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Reset
+     - What the top writes
+     - Sampled
+   * - 0x05
+     - error offset D
+     - 64
+     - the cycles from an output beat at the east pins to its error beat at
+       the north pins, 1 to 4,095; it must equal the top's path through the
+       downstream equalizer exactly
+     - when a window falls due
+   * - 0x02
+     - capture interval N
+     - 1
+     - every N-th segment is due for capture; 0 reads as 1
+     - when a window falls due
+   * - 0x01
+     - step
+     - 4
+     - the NLMS step size, mu = 2^-step
+     - when an update starts
+   * - 0x04
+     - tap enables
+     - 0b11
+     - bit i lets tail slot i contribute
+     - at each segment's first history beat
+   * - 0x03
+     - freeze
+     - 0
+     - 1 stops new capture windows; an update already running completes and
+       is applied
+     - when a window falls due
+   * - 0x06
+     - status request
+     -
+     - any value; raises a status packet
+     -
+
+For a captured window the top must return an error beat with ``err_valid``
+high in each of the 512 cycles from T0 + D on, where T0 = t0 + 135 is the
+cycle of the window's first output beat and t0 the take of its segment's
+first new-data beat. A single missing beat discards the window, and error
+beats at any other time are ignored.
 
 Power
 =====
 
-One supply (0.7 V nominal), one ground. The static IR-drop limit of 2% is
-for the block alone; the top's drop adds to it. The block's power comes from
-the sign-off run's workload; the macros count 1.5 mW for each 128 x 64 and
-256 x 64 macro and 2.5 mW for each 256 x 128 in the IR analysis.
+Both figures are at the typical corner and 1.0 GHz, from the final netlist
+with its extracted parasitics. The memories have typical views only, and
+their share is an estimate.
 
-Views
-=====
+.. list-table::
+   :header-rows: 1
 
-``make gds`` builds the routed layout, and ``make handoff`` then collects the
-hand-off views in ``build/handoff/``: the GDS, the block's LEF abstract
-(die outline, signal pins on M4 and M5, ``VDD`` and ``VSS`` on M9), SS and FF
-Liberty timing models, SPEF of the routed design, the routed netlist and its
-SDC. Each Liberty view is written in a session with only its own corner
-loaded, from a copy of the functional SDC without driving cells, and the
-target checks that the LEF matches the DEF, that both views read back with
-timing arcs on every port but ``clk``, and that the FF view's clock-to-output
-is below the SS view's. The views keep ``scan_en`` timed, so they cover
-function and shift together. There is no typical-corner view. The SRAM
-macros have typical views only, so timing through them carries a 10% derate,
-and figures that rest on them are estimates.
+   * - Condition
+     - Total (mW)
+     - Memories (mW)
+     - Clock network (mW)
+     - Source
+   * - workload (the sign-off's bench)
+     - 83.4
+     - 34.4
+     - 7.8
+     - the sign-off's ``power`` check on the layout of 2cec81e
+   * - idle
+     - 49.5
+     - 22.3
+     - 6.3
+     - ``make idle-power`` on the routed layout of 2cec81e
+
+The workload figure includes the stated power of the memories (1.5 mW for
+each 128 x 64 and 256 x 64 macro and 2.5 mW for each 256 x 128, 12 mW in
+all), which the sign-off adds to their views. The idle figure does not, so
+the workload compares with it at 71.4 mW.
+
+Idle is one segment of random samples, then no beat offered for 4,000
+cycles, with every input holding its last value and ``err_valid`` and
+``scan_en`` low. Its activity is a window of 1,000 cycles from a simulation
+of the routed netlist (``tests/power/idle_power_tb.sv``), read by
+``scripts/idle_power.tcl`` for every cell pin. The clock gates of the
+adaptation unit and the bin bank are closed, but the main path is not gated
+between segments: the counters and commutators of both transforms keep
+running and move stale data. On the layout of 9b08b53 that put 4.8 mW into
+the logic and added 2.9 mW to the registers, and the rest is the clock
+network and the registers' clock pins. The memories' views charge a fixed energy at every
+clock edge, enabled or not, so 21.5 mW of their 22.3 mW at idle is clock
+energy, and probably high. Neither figure counts glitches, because both
+simulations run without cell delays.
+
+What was checked
+================
+
+Checked on the layout of 2cec81e:
+
+* the pin table: every signal pin is an RTL port bit of the same direction on
+  exactly one edge, the supply pins are there (``make pin-table``; the script
+  fails on a truncated abstract, ``tests/checks/truncated_abstract.lef``), and
+  the abstract's 122 signal pin shapes equal the routed DEF's;
+* the chains: traced in the routed netlist from ``scan_in`` to ``scan_out``,
+  they have the lengths of the stitch report, and every stretch between two
+  flops has an even number of inverters;
+* the idle power: every loaded net has its parasitics and every cell pin its
+  simulated activity. An estimate of the same netlist from static inputs
+  alone, with the gated clock trees stopped, read 42.7 mW against 50.2 mW on the
+  layout of 9b08b53, because it misses
+  the running transforms;
+* the workload power and the block's static drop: the sign-off's ``power``
+  and ``ir`` checks, run on their own.
+
+Not checked: the Pad-layer connection to the M9 straps and the top's drop, a
+row of engines with its channels and the top's cells beside the outline, any
+orientation but R0, the switching of ``scan_en`` at 1 GHz in the sign-off,
+the memories' timing and power beyond their typical views (there is no
+typical-corner view of the block), and the error offset D, which the top must
+match to its own path.

@@ -1,6 +1,6 @@
-==================
+===================
 Whole sign-off pass
-==================
+===================
 
 The layout of commit 6f8fda6 (RTL of 9fc042c, ``TAIL_TAPS`` 2, the 54%
 outline, the register-file grid of ``ir_drop.rst`` and the ECO hold margin of

@@ -1,6 +1,6 @@
-==========================
+===========================
 First clock tree and repair
-==========================
+===========================
 
 The first clock tree was built on the placed netlist of ``two_taps``
 (15,598 flops, six memories) with SLVT buffers of sizes 4, 8 and 12, trunk

@@ -1,6 +1,6 @@
-===============================
+================================
 First sign-off of a routed block
-===============================
+================================
 
 The whole sign-off ran once on the routed layout, with the clock buffers of
 ``memory_clocks.rst`` and the via blockages of ``memory_pin_access.rst``,

@@ -48,62 +48,62 @@ of 10 ps, and now repairs only the ends under it: by default the repair also
 pads ends that already meet the margin, which added 1,351 buffers for the
 two ends that missed on the first rebuilt layout.
 
-The same comparison on the new layout (a fresh global route of its
+The same comparison on the layout of 9b08b53 (a fresh global route of its
 database in a separate session against the final extraction) gave 0.3 and
 4.7 ps (median and 99%) at the scan inputs, 0.5 and 5.8 ps at the other
 flop inputs, and 0.1 and 10.6 ps at the memory inputs, largest 13.9 ps. The
 memory margin covers every memory input, and the flop margin about 98% of
-the flop inputs. The few ends that it misses are what the ECO stage is for:
-routed FF hold before the ECO was +7.6 ps at ``u_intake.hist_words[250]``
-(D), and the ECO added one buffer.
+the flop inputs. The few ends that it misses are what the ECO stage is for.
+On the closing layout, built by 2cec81e with the buses in index order,
+routed FF hold before the ECO was +8.0 ps at ``u_intake.hist_words[194]``
+(D), and the ECO added 2 buffers and resized 1 cell.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - 6f8fda6
-     - This run
+     - 2cec81e
    * - hold buffers after the clock tree
      - 3,210
-     - 12,304 (953.4 um2)
+     - 12,347 (949.0 um2)
    * - hold buffers after global routing
      - 4,411
-     - 14,074 (1,092.4 um2)
+     - 13,719 (1,053.9 um2)
    * - hold buffers after the ECO
      - 7,219
-     - 14,075 (1,092.5 um2)
+     - 13,721 (1,054.1 um2)
    * - ECO: cells changed, nets routed again
      - 2,951, 277
-     - 1, 2
+     - 3, 6
    * - utilization after routing
      - 56.2%
-     - 58.3%
+     - 57.9%
    * - setup at SS, sign-off (ps)
      - +44.3
-     - +43.8
+     - +38.2
    * - hold at SS, sign-off (ps)
      - +27.8
-     - +27.7
+     - +33.3
    * - hold at FF, sign-off (ps)
      - +10.1
-     - +11.2
+     - +10.8
 
 The area of the old hold buffers was not recorded. The price of the margin
-is the number of buffers. The hold repair after the tree found 10,603 ends
-under their margin, and its pass that took FF hold from -41 ps to +13 ps
-added 8,727 buffers, ending on scan inputs. In the final layout 6,969 hold
-buffers drive scan inputs alone (flops of a chain stitched by location sit
-close together, so Q reaches the next SI with little wire), 1,622 drive flop
-data inputs, 1,298 both, 409 memory inputs, and 3,107 drive further hold
-buffers. With ``-hold_missed_only`` after the tree as well, the count stayed
-the same (12,305), so none of them is padding. A lower routed target would
-save most of them, at the cost of the FF hold figure; we kept the target of
-the earlier sign-off. Setup at SS and hold at SS end 0.5 and 0.1 ps below
-the 6f8fda6 figures, with the new memory pairing and the extra buffers on
-flop outputs (``closure_signoff.rst``).
+is the number of buffers. The hold repair after the tree found 10,453 ends
+under their margin, and its pass that took FF hold from -39 ps to +12 ps
+added 8,739 buffers, ending on scan and flop inputs. In the final layout
+7,158 hold buffers drive scan inputs alone (flops of a chain stitched by
+location sit close together, so Q reaches the next SI with little wire),
+1,395 drive flop data inputs, 1,397 both, 348 memory inputs, and 3,098 drive
+further hold buffers. On the layout of 9b08b53, with ``-hold_missed_only``
+after the tree as well, the count stayed the same (12,305 against 12,304),
+so none of them is padding. A lower routed target would save most of them,
+at the cost of the FF hold figure; we kept the target of the earlier
+sign-off. The setup figure is discussed in ``closure_signoff.rst``.
 
-The figures come from the flow logs of the rebuilt layout (the same in the
-sign-off run of 9b08b53, whose layout ``make`` rebuilt from a clean
+The figures come from the flow logs of the closing layout (the same in the
+sign-off run of 2cec81e, whose layout ``make`` rebuilt from a clean
 checkout) and the sign-off tool's slack check of that run. Hold buffer
 counts and areas are the instances named ``hold*`` in each stage's DEF, with
 the kit's LEF sizes. Not checked: the ECO's behaviour on a layout with more

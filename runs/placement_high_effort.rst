@@ -1,6 +1,6 @@
-====================================================
+=====================================================
 Placement at high synthesis effort and at 54% outline
-====================================================
+=====================================================
 
 At medium effort synthesis sizes adders and products to its own estimate of
 the layout, and the placed design lost about 90 ps against that estimate

@@ -81,3 +81,9 @@ violation. A change that moves more adaptation logic under the response
 memory would make it worse first. Not done: moving that logic into the
 working memories' channel with a region, which would remove the crossing
 itself.
+
+On the closing layout of 2cec81e, whose buses lie in index order, global
+routing again ended with no overflow after 3,816 tracks over in the first
+routes. Its tightest area moved to the north-west corner of the capture
+memory, at (110.6, 120.8) um, 105% of what detailed routing can fill, and
+detailed routing ended with no violation.

@@ -129,7 +129,7 @@ adjusted capacity, which detailed routing resolved with no violation.
      - 58.7%
      - 10.0%
      - ``route_overflow.rst``, ``hold_before_routing.rst``
-   * - closure
+   * - closure_first
      - 2
      - GDS, whole sign-off (SIGNOFF PASS)
      - 78,867
@@ -141,4 +141,17 @@ adjusted capacity, which detailed routing resolved with no violation.
      - 0
      - 58.3%
      - 10.2%
-     - ``closure_signoff.rst``, with ``timing_correlation.rst``, ``route_overflow.rst`` and ``hold_before_routing.rst``
+     - ``excerpts/signoff_9b08b53.txt``, in ``closure_signoff.rst`` with ``timing_correlation.rst``, ``route_overflow.rst`` and ``hold_before_routing.rst``
+   * - closure
+     - 2
+     - GDS, whole sign-off (SIGNOFF PASS), hand-off views
+     - 78,344
+     - 30,717
+     - +38.2
+     - 0.00
+     - +10.8 at FF
+     - 0
+     - 0
+     - 57.9%
+     - 8.1%
+     - ``closure_signoff.rst`` (2cec81e; buses in index order)

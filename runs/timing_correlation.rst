@@ -50,7 +50,9 @@ the platform's RC file (``flow/extract.tcl``). ``make signoff`` then runs
 ``check-correlation``: one timing session a mode and corner on the final
 layout and its SPEF, compared with the sign-off run's figures, failing
 beyond 2 ps (it fails on ``tests/checks/correlation_off``, where one figure
-is 5 ps off). On the layout of 9b08b53 every figure agreed within 0.7 ps:
+is 5 ps off). On the closing layout of 2cec81e every figure agreed within
+1.3 ps (``excerpts/own_checks_2cec81e.txt``); on the layout of 9b08b53 it had
+been within 0.7 ps.
 
 .. list-table::
    :header-rows: 1
@@ -61,69 +63,73 @@ is 5 ps off). On the layout of 9b08b53 every figure agreed within 0.7 ps:
      - Flow (ps)
      - Sign-off (ps)
      - Difference (ps)
-     - Worst endpoint (both)
+     - Worst endpoint
    * - func
      - SS
      - setup
-     - +43.15
-     - +43.81
-     - -0.66
-     - ``u_adapt.u_fft.u_multiply.ii[32]`` D
+     - +38.13
+     - +38.17
+     - -0.04
+     - ``u_fwd_fft.transform.stage3.product_im[28]`` D (both)
    * - func
      - SS
      - hold
-     - +27.73
-     - +27.73
-     - 0.00
-     - ``u_adapt.u_nlms.z_recent[19]`` SI
+     - +31.99
+     - +33.29
+     - -1.30
+     - ``u_intake.beat[43]`` D; sign-off ``u_bin_stage.u_split.u_product.ri[11]`` SI
    * - func
      - FF
      - setup
-     - +295.78
-     - +296.08
-     - -0.30
-     - ``u_intake.cfg_offset[11]`` D
+     - +288.18
+     - +288.16
+     - +0.02
+     - ``u_intake.take_count[6]`` D (both)
    * - func
      - FF
      - hold
-     - +11.15
-     - +11.15
-     - 0.00
-     - ``u_status.take_history[72]`` SI
+     - +10.83
+     - +10.78
+     - +0.05
+     - ``u_adapt.u_fft.write_word[124]`` SI (both)
    * - shift
      - SS
      - setup
-     - +980.68
-     - +980.66
-     - +0.01
-     - ``u_reset.sync[0]`` RESETN
+     - +961.85
+     - +961.81
+     - +0.04
+     - ``u_reset.sync[1]`` RESETN (both)
    * - shift
      - SS
      - hold
-     - +27.73
-     - +27.73
-     - 0.00
-     - ``u_adapt.u_nlms.z_recent[19]`` SI
+     - +31.99
+     - +33.29
+     - -1.30
+     - as func
    * - shift
      - FF
      - setup
-     - +988.52
-     - +988.51
-     - +0.01
-     - ``u_reset.sync[0]`` RESETN
+     - +975.42
+     - +975.39
+     - +0.03
+     - ``u_reset.sync[1]`` RESETN (both)
    * - shift
      - FF
      - hold
-     - +11.15
-     - +11.15
-     - 0.00
-     - ``u_status.take_history[72]`` SI
+     - +10.83
+     - +10.78
+     - +0.05
+     - as func
 
-The worst endpoints are the same in both at every corner. The remaining
-0.66 ps at SS comes from the timers, not the parasitics. The flow's margins
-need no allowance for extraction any more: the ECO stage's 10 ps is the
-routed target itself, and the margins before routing (``hold_before_routing.rst``)
-allow only for the estimates of placement and global routing.
+At SS hold the two timers pick different endpoints 1.3 ps apart: the
+flow's worst is a data input whose slack sign-off reads a little higher, and
+sign-off's worst is a scan input. Elsewhere the worst endpoints are the same.
+The flow's margins need no allowance for extraction any more: the ECO stage's
+10 ps is the routed target itself, and the margins before routing
+(``hold_before_routing.rst``) allow only for the estimates of placement and
+global routing. The hand-off SDC, timed in a fresh session a corner with the
+routed netlist and the hand-off SPEF, read the sign-off's worst setup and
+hold at SS and FF within 0.01 ps (``make handoff``).
 
 Not compared: the TT corner, which sign-off times but the flow does not
 repair, and paths below the worst endpoint of each check, apart from the ten
