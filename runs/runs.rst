@@ -155,3 +155,16 @@ adjusted capacity, which detailed routing resolved with no violation.
      - 57.9%
      - 8.1%
      - ``closure_signoff.rst`` (2cec81e; buses in index order)
+   * - release_1_0
+     - 2
+     - GDS, whole sign-off with --release (SIGNOFF PASS), hand-off
+     - 78,344
+     - 30,717
+     - +38.2
+     - 0.00
+     - +10.8 at FF
+     - 0
+     - 0
+     - 57.9%
+     - 8.1%
+     - ``release_1_0.rst`` (55d1012, the layout of 2cec81e built again)
