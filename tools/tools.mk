@@ -17,6 +17,9 @@ $(SYNTH_DIR)/$(TOP).v: $(STAMPS)/synth.sha
 # Layout on the flow scripts
 LAYOUT_ARGS := OPENROAD_EXE=$(LAYOUT)
 
+# Timer settings of the layout tool for the hand-off views
+LAYOUT_VIEW_SETTINGS := tools/view_timing.tcl
+
 # A constraint that names nothing only warns in the layout tool, so its log
 # is searched for the warning.
 LAYOUT_UNMATCHED := STA-0337|STA-0338|STA-0339|STA-0340|STA-0341|STA-0349|not found
