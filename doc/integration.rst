@@ -122,6 +122,98 @@ above and the top's own wiring.
 
 The views and checks cover the engine in orientation R0 only.
 
+Hand-off views
+==============
+
+``make handoff`` builds every view from the routed layout in ``build/`` and
+checks it, and ``make views`` copies the abstract, the two Liberty views and
+the port-timing table into ``views/``. The sign-off's ``rebuilt`` check then
+compares the committed abstract and Liberty views with fresh builds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Used for
+   * - abstract
+     - ``views/req_engine.lef``
+     - placement and routing at the top
+   * - Liberty, slow
+     - ``views/req_engine_SS.lib``
+     - timing at SS, in function and in shift
+   * - Liberty, fast
+     - ``views/req_engine_FF.lib``
+     - timing at FF, in function and in shift
+   * - SDC, function
+     - ``build/handoff/req_engine.sdc``
+     - flat timing of the block at 1.0 GHz with ``scan_en`` low
+   * - SDC, shift
+     - ``build/handoff/req_engine_shift.sdc``
+     - flat timing of the block at 100 MHz with ``scan_en`` high
+   * - netlist, parasitics, layout
+     - ``build/handoff/req_engine.v``, ``req_engine_SS.spef``,
+       ``req_engine_FF.spef``, ``req_engine.gds``
+     - flat timing and the GDS merge
+
+Each hand-off SDC is the block's own constraints of that mode, in ps and fF,
+with the register that the port budgets count from written out. It sources
+nothing and names no file of the build machine, so a top can read it as it
+stands. Note that OpenSTA, given the shift SDC, leaves the registers behind
+the block's clock gates unclocked (see below). The sign-off times them, and
+its worst hold in shift at FF is at one of them (+10.8 ps, where plain sta
+reads +11.1 ps elsewhere).
+
+There is one Liberty view per corner, and it holds the arcs of both modes.
+The top's sign-off loads a block's Liberty by corner whatever the mode, so
+the views are written with ``scan_en`` free: the functional ports, the scan
+paths from ``scan_in`` and to ``scan_out``, and ``scan_en`` itself all have
+arcs. A view written with ``scan_en`` held high came out the same, but for
+the arcs of ``scan_en``. The arcs carry no condition, so the top's case
+analysis on an engine's ``scan_en`` pin cuts none of them. In each mode the
+top uses the views as follows:
+
+* Function: the top holds ``scan_en`` low at its own driver. The scan arcs
+  stay, so the wiring between one engine's ``scan_out`` and the next
+  engine's ``scan_in`` is timed at 1.0 GHz. It must meet the functional scan
+  budgets below (450 ps each way), or the top cuts those paths with an
+  exception of its own.
+* Shift: the top holds ``scan_en`` high and times its 10 ns clock against
+  the ``scan_in`` setup and hold arcs and the ``scan_out`` clock-to-output
+  arcs. The functional ports keep their arcs, which have a wide margin at
+  100 MHz, and the arcs of ``scan_en`` go unused because the pin is constant.
+
+The port timing of both modes is compared with the flat timing of the
+routed netlist (the tables in the next section). In shift, the flat side
+holds the scan flops' SE pins high instead of ``scan_en``, because OpenSTA
+passes no rising edge through a clock gate whose SE is held at 1. Held at
+the port, ``scan_en`` would leave the registers behind the gates unclocked,
+and with them the ends of chains 5 to 7. A port that differs by more than
+2 ps either way fails ``make handoff``.
+
+The in_data arcs
+----------------
+
+The views of release 1.0 were pessimistic on ``in_data``, by up to 15.2 ps
+at SS and 9.3 ps at FF, while every other port agreed with the flat timing
+within 0.5 ps. At SS, ``in_data[35]`` needed 130.2 ps of hold after the edge
+at ``clk`` in the view against 115.0 ps flat, and -27.8 ps of setup against
+-41.3 ps. Synthesis had built the next-state logic of the intake registers
+from ``AO32x1`` gates whose A2 and A3 inputs share the bit's net, and the
+layout tool, which writes the views, times inputs of a gate that carry one
+signal as switching together unless told otherwise. On ``in_data[35]`` that
+added 13.2 ps to the rising arc through one such gate (52.4 against
+39.2 ps) and took 15.3 ps from the falling arc through another (25.8 against
+41.1 ps). The sign-off's timer times each input of a gate on its own, so the
+views are now written that way as well, and the check above would fail on a
+repeat. Neither a derate counted twice nor the memory paths played a part,
+because no worst ``in_data`` path reaches a memory and the other groups
+show no difference.
+
+Note that two inputs of one gate switching together is a real effect,
+which neither the flat sign-off timing nor the views count. It is the same
+inside the block, where the sign-off never counted it either.
+
 Clock
 =====
 
@@ -134,8 +226,9 @@ registers, not from the pin. The top therefore balances its spine so that
 the engine's registers are clocked at the same time as the top's registers
 that launch into or capture from the engine's ports: the clock must reach an
 engine's pin earlier than those registers by the engine's mean insertion
-delay. The port timing of the hand-off views and the clock insertion at each
-corner, which ``make views`` generates for the layout of 2cec81e, are:
+delay. The port timing of the hand-off views in each mode and the clock
+insertion at each corner, which ``make views`` generates for the layout of
+2cec81e, are:
 
 .. include:: ../views/port_timing.rst
 
@@ -196,7 +289,8 @@ with 5% on-chip variation (10% on the memories). The error input gets 100 ps
 more than the others because its source sits across the row. In the sign-off's
 functional mode ``scan_en`` is held low, which cuts every scan path, so the
 functional budgets of the scan ports bind only the layout's own timing (which
-leaves ``scan_en`` free) and the Liberty views, which keep them timed.
+leaves ``scan_en`` free) and the Liberty views, which keep them timed (see
+`Hand-off views`_).
 
 Reset
 =====
@@ -432,11 +526,16 @@ Checked on the layout of 2cec81e:
   layout of 9b08b53, because it misses
   the running transforms;
 * the workload power and the block's static drop: the sign-off's ``power``
-  and ``ir`` checks, run on their own.
+  and ``ir`` checks, run on their own;
+* the Liberty views against the flat timing of the routed netlist, port by
+  port in function and in shift at SS and FF, and the hand-off SDCs of both
+  modes, whose worst setup and hold agree with the sign-off's
+  (``make handoff``).
 
 Not checked: the Pad-layer connection to the M9 straps and the top's drop, a
 row of engines with its channels and the top's cells beside the outline, any
-orientation but R0, the switching of ``scan_en`` at 1 GHz in the sign-off,
+orientation but R0, the views in a top (only against the block's own flat
+timing), the switching of ``scan_en`` at 1 GHz in the sign-off,
 the memories' timing and power beyond their typical views (there is no
 typical-corner view of the block), and the error offset D, which the top must
 match to its own path.

@@ -1,12 +1,20 @@
 # Hand-off views of the routed block for chip integration: GDS, netlist,
-# SPEF, SDC, LEF abstract and Liberty at SS and FF, with their checks.
+# SPEF, an SDC for each mode, LEF abstract and Liberty at SS and FF, with
+# their checks.
 
 .PHONY: handoff handoff-views views check-handoff-fails
 
 HANDOFF         := $(BUILD)/handoff
 HANDOFF_WORK    := $(HANDOFF)/work
 HANDOFF_CORNERS := SS FF
+HANDOFF_MODES   := func shift
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff/full
+
+# Constraints of each mode, and the ports that a mode holds constant
+HANDOFF_MODE_SDC_func  := $(FUNC_SDC)
+HANDOFF_MODE_SDC_shift := constraints/req_engine_shift.sdc
+HANDOFF_HELD_func  :=
+HANDOFF_HELD_shift := scan_en
 
 # The views follow the bytes of the routed layout. They don't rebuild it:
 # run make gds first.
@@ -66,17 +74,22 @@ $(HANDOFF_WORK)/$(TOP).lef: $(HANDOFF_WORK)/routed.sha flow/handoff_abstract.tcl
 # Constraints for the views
 # write_timing_model counts the clock port's driving cell into every arc, so
 # the views are written without drivers. The layout left scan_en free, and so
-# do the views, so that the scan ports keep their arcs.
+# do the views: each corner has one view with the arcs of both modes, because
+# the top's sign-off loads one Liberty a corner for every mode. Written with
+# scan_en held high, a view differs only in having no arc on scan_en.
 $(HANDOFF_WORK)/views.sdc: $(FUNC_SDC)
 	@mkdir -p $(HANDOFF_WORK)
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 	! grep -n "set_driving_cell" $@
 
 # Liberty views, one session a corner
+# The layout tool's own timer settings for them stand with the tools
+# (LAYOUT_VIEW_SETTINGS), and without them its arcs are not sign-off's.
 define handoff_view
 $(HANDOFF_WORK)/$(TOP)_$(1).lib: $(HANDOFF_WORK)/routed.sha $(HANDOFF)/$(TOP)_$(1).spef \
-  $(HANDOFF_WORK)/views.sdc flow/handoff_model.tcl
-	HANDOFF_ODB=$(FLOW_RESULTS)/6_final.odb LAYOUT_SCAN_FREE=1 \
+  $(HANDOFF_WORK)/views.sdc flow/handoff_model.tcl $(LAYOUT_VIEW_SETTINGS)
+	@test -f "$(LAYOUT_VIEW_SETTINGS)" || { echo "no timer settings for the views: LAYOUT_VIEW_SETTINGS is '$(LAYOUT_VIEW_SETTINGS)'"; exit 1; }
+	HANDOFF_ODB=$(FLOW_RESULTS)/6_final.odb LAYOUT_SCAN_FREE=1 HANDOFF_SETTINGS=$(LAYOUT_VIEW_SETTINGS) \
 	  HANDOFF_CORNER=$(1) HANDOFF_LIBS="$(call handoff_libs,$(1))" \
 	  HANDOFF_SPEF=$(HANDOFF)/$(TOP)_$(1).spef HANDOFF_SDC=$(HANDOFF_WORK)/views.sdc \
 	  HANDOFF_LIBRARY=$(TOP)_$(1) HANDOFF_CELL=$(TOP) HANDOFF_LIB=$$@.partial \
@@ -104,55 +117,80 @@ $(HANDOFF)/$(TOP)_%.lib: $(HANDOFF_WORK)/$(TOP)_%.lib scripts/handoff_view.py
 handoff-views: $(HANDOFF)/$(TOP).lef $(HANDOFF_LIBERTY)
 
 # Hand-off constraints
-# The functional SDC with the register of the port budgets written out. A
+# Each mode's SDC with the register of the port budgets written out. A
 # hand-off SDC must not source or name a file of this machine.
 HANDOFF_SDC_FOREIGN := (^|[[:space:]])source[[:space:]]|::env\(|(^|[[:space:]{"])/(opt|usr|var|work|tmp|home|root)/|at_mean_arrival|mean_clock_arrival|clock_tree_built
+HANDOFF_SDC_func  := $(HANDOFF)/$(TOP).sdc
+HANDOFF_SDC_shift := $(HANDOFF)/$(TOP)_shift.sdc
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_$(mode)))
 
-$(HANDOFF)/$(TOP).sdc: $(HANDOFF)/$(TOP).v $(HANDOFF_SPEFS) $(FUNC_SDC) flow/handoff_sdc.tcl
+define handoff_sdc
+$(HANDOFF_SDC_$(1)): $(HANDOFF)/$(TOP).v $(HANDOFF_SPEFS) $(HANDOFF_MODE_SDC_$(1)) flow/handoff_sdc.tcl
 	env -u LAYOUT_SCAN_FREE HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_NETLIST=$(HANDOFF)/$(TOP).v HANDOFF_CELL=$(TOP) \
 	  $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(call handoff_libs,$(corner))" \
 	    HANDOFF_SPEF_$(corner)=$(HANDOFF)/$(TOP)_$(corner).spef) \
-	  HANDOFF_FUNC_SDC=$(FUNC_SDC) HANDOFF_SDC=$@.partial \
-	  sta -exit -no_splash flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc.log 2>&1; \
-	  status=$$?; grep -h "^reference pin\|^FAIL\|^Error" $(HANDOFF_WORK)/sdc.log; test $$status -eq 0 -a -s $@.partial
-	! grep -nE '$(HANDOFF_SDC_FOREIGN)' $@.partial
-	mv $@.partial $@
+	  HANDOFF_MODE_SDC=$(HANDOFF_MODE_SDC_$(1)) HANDOFF_SDC=$$@.partial \
+	  sta -exit -no_splash flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$(1).log 2>&1; \
+	  status=$$$$?; grep -h "^reference pin\|^FAIL\|^Error" $(HANDOFF_WORK)/sdc_$(1).log; test $$$$status -eq 0 -a -s $$@.partial
+	! grep -nE '$$(HANDOFF_SDC_FOREIGN)' $$@.partial
+	mv $$@.partial $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(mode))))
 
-# Slack of the hand-off SDC, one fresh session a corner
-HANDOFF_SLACK_LOGS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/slack/func_$(corner).log)
+# Slack of the hand-off SDCs, one fresh session a mode and corner
+HANDOFF_SLACK_LOGS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/slack/$(mode)_$(corner).log))
 
-$(HANDOFF_WORK)/slack/func_%.log: $(HANDOFF)/$(TOP).sdc $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_%.spef flow/handoff_slack.tcl
-	@mkdir -p $(@D)
-	HANDOFF_LIBS="$(call handoff_libs,$*)" HANDOFF_NETLIST=$(HANDOFF)/$(TOP).v HANDOFF_CELL=$(TOP) \
-	  HANDOFF_SPEF=$(HANDOFF)/$(TOP)_$*.spef HANDOFF_SDC=$(HANDOFF)/$(TOP).sdc \
-	  sta -exit -no_splash flow/handoff_slack.tcl > $@.partial 2>&1 || (tail -5 $@.partial; exit 1)
-	mv $@.partial $@
+define handoff_slack
+$(HANDOFF_WORK)/slack/$(1)_$(2).log: $(HANDOFF_SDC_$(1)) $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_$(2).spef flow/handoff_slack.tcl
+	@mkdir -p $$(@D)
+	HANDOFF_LIBS="$(call handoff_libs,$(2))" HANDOFF_NETLIST=$(HANDOFF)/$(TOP).v HANDOFF_CELL=$(TOP) \
+	  HANDOFF_SPEF=$(HANDOFF)/$(TOP)_$(2).spef HANDOFF_SDC=$(HANDOFF_SDC_$(1)) HANDOFF_MODE=$(1) \
+	  sta -exit -no_splash flow/handoff_slack.tcl > $$@.partial 2>&1 || (tail -5 $$@.partial; exit 1)
+	mv $$@.partial $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_slack,$(mode),$(corner)))))
 
-# Port timing of the views against the flat layout
+# Port timing of the views against the flat layout, in each mode
+# The constraints are the mode's without drivers and budgets. Function keeps
+# scan_en free, as the views were written, and shift holds it high.
 # rst_n is bounded with the clock latency ignored, which no Liberty arc holds,
-# so the flat side reports that bound and then drops it.
-$(HANDOFF_WORK)/ports.sdc: $(HANDOFF_WORK)/views.sdc
-	grep -v '\$$outside\|sdc\.tcl\|at_mean_arrival' $< > $@
-	! grep -n "outside" $@
+# so the flat side reports the share of the bound used, and both sides then
+# drop it.
+define handoff_ports_sdc
+$(HANDOFF_WORK)/ports_$(1).sdc: $(HANDOFF_MODE_SDC_$(1))
+	@mkdir -p $(HANDOFF_WORK)
+	sed '/^[[:space:]]*set_driving_cell/d' $$< | grep -v '\$$$$outside\|sdc\.tcl\|at_mean_arrival' > $$@
+	! grep -n "outside\|set_driving_cell" $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_ports_sdc,$(mode))))
 
 HANDOFF_PORTS_ENV = LAYOUT_SCAN_FREE=1 HANDOFF_CELL=$(TOP) HANDOFF_NETLIST=$(HANDOFF)/$(TOP).v \
-  HANDOFF_SDC=$(HANDOFF_WORK)/ports.sdc HANDOFF_MEMORIES="$(basename $(notdir $(MEMORY_LIBS)))" HANDOFF_BOUNDED=rst_n
+  HANDOFF_MEMORIES="$(basename $(notdir $(MEMORY_LIBS)))" HANDOFF_BOUNDED=rst_n
 
-$(HANDOFF_WORK)/ports_flat_%.log: $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_%.spef $(HANDOFF_WORK)/ports.sdc flow/handoff_ports.tcl
-	$(HANDOFF_PORTS_ENV) HANDOFF_SIDE=flat HANDOFF_LIBS="$(call handoff_libs,$*)" HANDOFF_SPEF=$(HANDOFF)/$(TOP)_$*.spef \
-	  sta -exit -no_splash flow/handoff_ports.tcl > $@.partial 2>&1 || (tail -5 $@.partial; exit 1)
-	mv $@.partial $@
+define handoff_ports
+$(HANDOFF_WORK)/ports_flat_$(1)_$(2).log: $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_$(2).spef $(HANDOFF_WORK)/ports_$(1).sdc flow/handoff_ports.tcl
+	$(HANDOFF_PORTS_ENV) HANDOFF_SDC=$(HANDOFF_WORK)/ports_$(1).sdc HANDOFF_HELD="$(HANDOFF_HELD_$(1))" \
+	  HANDOFF_SIDE=flat HANDOFF_LIBS="$(call handoff_libs,$(2))" HANDOFF_SPEF=$(HANDOFF)/$(TOP)_$(2).spef \
+	  sta -exit -no_splash flow/handoff_ports.tcl > $$@.partial 2>&1 || (tail -5 $$@.partial; exit 1)
+	mv $$@.partial $$@
 
-$(HANDOFF_WORK)/ports_view_%.log: $(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP).v $(HANDOFF_WORK)/ports.sdc flow/handoff_ports.tcl
-	$(HANDOFF_PORTS_ENV) HANDOFF_SIDE=model HANDOFF_LIBS="$< $(MEMORY_LIBS)" HANDOFF_WRAPPER=$(HANDOFF_WORK)/wrapper_$*.v \
-	  sta -exit -no_splash flow/handoff_ports.tcl > $@.partial 2>&1 || (tail -5 $@.partial; exit 1)
-	mv $@.partial $@
+$(HANDOFF_WORK)/ports_view_$(1)_$(2).log: $(HANDOFF)/$(TOP)_$(2).lib $(HANDOFF)/$(TOP).v $(HANDOFF_WORK)/ports_$(1).sdc flow/handoff_ports.tcl
+	$(HANDOFF_PORTS_ENV) HANDOFF_SDC=$(HANDOFF_WORK)/ports_$(1).sdc HANDOFF_HELD="$(HANDOFF_HELD_$(1))" \
+	  HANDOFF_SIDE=model HANDOFF_LIBS="$$< $(MEMORY_LIBS)" HANDOFF_WRAPPER=$(HANDOFF_WORK)/wrapper_$(1)_$(2).v \
+	  sta -exit -no_splash flow/handoff_ports.tcl > $$@.partial 2>&1 || (tail -5 $$@.partial; exit 1)
+	mv $$@.partial $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_ports,$(mode),$(corner)))))
 
-HANDOFF_PORT_LOGS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/ports_flat_$(corner).log $(HANDOFF_WORK)/ports_view_$(corner).log)
-port_timing = python3 scripts/port_timing.py $(foreach corner,$(1),--corner $(lastword $(subst :, ,$(corner))) \
-  $(HANDOFF_WORK)/ports_flat_$(lastword $(subst :, ,$(corner))).log $(HANDOFF_WORK)/ports_view_$(firstword $(subst :, ,$(corner))).log \
-  $(HANDOFF)/$(TOP)_$(firstword $(subst :, ,$(corner))).lib) \
-  --sdc $(HANDOFF_WORK)/ports.sdc --layout $(FLOW_RESULTS)/6_final.odb $(if $(LAYOUT_COMMIT),--commit $(LAYOUT_COMMIT))
+HANDOFF_PORT_LOGS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(HANDOFF_WORK)/ports_flat_$(mode)_$(corner).log $(HANDOFF_WORK)/ports_view_$(mode)_$(corner).log))
+
+port_case = --case $(1) $(3) $(HANDOFF_WORK)/ports_flat_$(1)_$(3).log $(HANDOFF_WORK)/ports_view_$(1)_$(2).log $(HANDOFF)/$(TOP)_$(2).lib
+
+# $(1): pairs VIEW:FLAT of corners, each compared in every mode
+port_timing = python3 scripts/port_timing.py \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach pair,$(1),$(call port_case,$(mode),$(firstword $(subst :, ,$(pair))),$(lastword $(subst :, ,$(pair)))))) \
+  --sdc $(HANDOFF_WORK)/ports_func.sdc --layout $(FLOW_RESULTS)/6_final.odb $(if $(LAYOUT_COMMIT),--commit $(LAYOUT_COMMIT))
 
 $(HANDOFF)/port_timing.rst: $(HANDOFF_PORT_LOGS) $(HANDOFF_LIBERTY) scripts/port_timing.py
 	$(call port_timing,$(foreach corner,$(HANDOFF_CORNERS),$(corner):$(corner))) --table $@.partial
@@ -165,7 +203,7 @@ views: handoff-views $(HANDOFF)/port_timing.rst
 	mkdir -p views
 	cp $(HANDOFF)/$(TOP).lef $(HANDOFF_LIBERTY) $(HANDOFF)/port_timing.rst views/
 
-HANDOFF_FILES := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v $(HANDOFF_SPEFS) $(HANDOFF)/$(TOP).sdc \
+HANDOFF_FILES := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v $(HANDOFF_SPEFS) $(HANDOFF_SDCS) \
   $(HANDOFF)/$(TOP).lef $(HANDOFF_LIBERTY)
 
 # LEF against the DEF, Liberty read back
@@ -185,12 +223,19 @@ handoff: $(HANDOFF_WORK)/pass $(HANDOFF_SLACK_LOGS) $(HANDOFF)/port_timing.rst
 	@echo "hand-off views in $(HANDOFF)"
 
 # Each hand-off check must fail on a bad case: an SDC that sources the
-# sign-off's procedures, a doctored sign-off run, and the SS and FF views swapped.
-check-handoff-fails: $(HANDOFF_SLACK_LOGS) $(HANDOFF_PORT_LOGS) $(HANDOFF_LIBERTY) $(HANDOFF_WORK)/ports.sdc
+# sign-off's procedures, a doctored sign-off run (of function only), the SS
+# and FF views swapped, and an SS view with the in_data[35] arcs of release
+# 1.0, whose gates with two inputs on one net switched them together.
+check-handoff-fails: $(HANDOFF_SLACK_LOGS) $(HANDOFF_PORT_LOGS) $(HANDOFF_LIBERTY) $(HANDOFF_WORK)/ports_func.sdc
 	grep -nE '$(HANDOFF_SDC_FOREIGN)' tests/checks/handoff_sourced.sdc
-	! python3 scripts/timing_correlation.py tests/checks/doctored_signoff $(HANDOFF_SLACK_LOGS) \
+	! python3 scripts/timing_correlation.py tests/checks/doctored_signoff $(filter $(HANDOFF_WORK)/slack/func_%,$(HANDOFF_SLACK_LOGS)) \
 	  > $(HANDOFF_WORK)/doctored_signoff.log 2>&1
 	grep -h "^FAIL timing correlation: .* differ by more than" $(HANDOFF_WORK)/doctored_signoff.log
 	! $(call port_timing,FF:SS SS:FF) --table $(HANDOFF_WORK)/swapped_views.rst > $(HANDOFF_WORK)/swapped_views.log 2>&1
 	grep -h "^FAIL port timing" $(HANDOFF_WORK)/swapped_views.log
+	awk -f tests/checks/shared_net_inputs.awk $(HANDOFF_WORK)/ports_view_func_SS.log > $(HANDOFF_WORK)/shared_net_view.log
+	! python3 scripts/port_timing.py --case func SS $(HANDOFF_WORK)/ports_flat_func_SS.log $(HANDOFF_WORK)/shared_net_view.log \
+	  $(HANDOFF)/$(TOP)_SS.lib --sdc $(HANDOFF_WORK)/ports_func.sdc --layout $(FLOW_RESULTS)/6_final.odb --commit bad-case \
+	  --table $(HANDOFF_WORK)/shared_net.rst > $(HANDOFF_WORK)/shared_net.log 2>&1
+	grep -h "^flagged func SS in_\* hold: .* pessimistic by more than .* in_data\[35\]" $(HANDOFF_WORK)/shared_net.log
 	@echo "the hand-off checks fail on their bad cases"

@@ -14,6 +14,12 @@ foreach library $::env(HANDOFF_LIBS) {
 read_db $::env(HANDOFF_ODB)
 read_spef -corner $corner $::env(HANDOFF_SPEF)
 
+# Timer settings of the layout tool
+# They make it time each input of a gate on its own, as sign-off does. By
+# default it times inputs that share a net as switching together, which put
+# the in_data arcs up to 15 ps outside the flat timing.
+source $::env(HANDOFF_SETTINGS)
+
 # Constraints with the tree
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)

@@ -49,10 +49,11 @@ set_clock_uncertainty 0 [all_clocks]
 set clock [lindex [all_clocks] 0]
 set period [get_property $clock period]
 set sources [lmap pin [get_property $clock sources] { get_full_name $pin }]
+set held $::env(HANDOFF_HELD)
 set inputs {}
 set outputs {}
 foreach port [get_ports *] {
-  if {[get_full_name $port] in $sources} continue
+  if {[get_full_name $port] in $sources || [get_full_name $port] in $held} continue
   if {[get_property $port direction] eq "input"} { lappend inputs $port } else { lappend outputs $port }
 }
 set_input_delay 0 -clock $clock $inputs
@@ -73,19 +74,47 @@ proc worst {port side direction} {
   return [list [get_property $path slack] $memory]
 }
 
+# Scan enable held high
+# OpenSTA passes no rising edge through a clock gate whose SE is held at 1,
+# which leaves the registers behind the gate unclocked (the ends of three
+# chains among them). The flat side therefore holds the scan flops' SE pins
+# and leaves the gates' free, as the views were written.
+if {$side eq "flat" && "scan_en" in $held} {
+  set enables {}
+  foreach pin [get_pins */SE] {
+    if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} { lappend enables $pin }
+  }
+  if {![llength $enables]} {
+    puts "FAIL no scan flop SE pin found"
+    exit 1
+  }
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 $enables
+  puts "held [llength $enables] scan flop SE pins at 1 in place of scan_en"
+}
+
 # Bounds that ignore the clock latency
-# A view carries them as clocked arcs, so the flat side reports the bound and
-# is then timed without it, to compare like with like.
-if {$side eq "flat"} {
-  foreach name $::env(HANDOFF_BOUNDED) {
+# A view carries them as clocked arcs, so the flat side reports the share of
+# the bound that is used, and both sides are then timed without it, to
+# compare like with like.
+set in [open $::env(HANDOFF_SDC)]
+set constraints [read $in]
+close $in
+foreach name $::env(HANDOFF_BOUNDED) {
+  set pattern "^set_max_delay (\\S+) -ignore_clock_latency -from \\\[get_ports [string map {[ \\[ ] \\]} $name]\\\]$"
+  if {![regexp -line -- $pattern $constraints -> bound]} {
+    puts "FAIL $::env(HANDOFF_SDC) has no bound on $name"
+    exit 1
+  }
+  if {$side eq "flat"} {
     set found [worst [get_ports $name] max input]
     if {![llength $found]} {
       puts "FAIL $name has no bounded path"
       exit 1
     }
-    puts [format "BOUND %s %.2f" $name [expr {$period - [lindex $found 0]}]]
-    unset_path_exceptions -setup -from [get_ports $name]
+    puts [format "BOUND %s %.2f" $name [expr {$bound - [lindex $found 0]}]]
   }
+  unset_path_exceptions -setup -from [get_ports $name]
 }
 
 # Setup and hold of the inputs, clock-to-output of the outputs, in ps from

@@ -1,4 +1,4 @@
-# Worst setup and hold of the hand-off netlist, SPEF and SDC at one corner,
+# Worst setup and hold of the hand-off netlist, SPEF and one mode's SDC at one corner,
 # in a session that reads nothing else
 
 foreach library $::env(HANDOFF_LIBS) {
@@ -16,5 +16,5 @@ foreach {side label} {max setup min hold} {
     exit 1
   }
   set endpoint [get_full_name [get_property $path endpoint]]
-  puts [format "CORRELATION func %s %.2f %s" $label [get_property $path slack] $endpoint]
+  puts [format "CORRELATION %s %s %.2f %s" $::env(HANDOFF_MODE) $label [get_property $path slack] $endpoint]
 }

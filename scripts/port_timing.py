@@ -121,8 +121,8 @@ def list_table(title, header, rows):
 
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--corner", nargs=4, action="append", required=True, metavar=("NAME", "FLAT", "VIEW_LOG", "VIEW"),
-                    help="corner, flat session log, view session log, Liberty view")
+parser.add_argument("--case", nargs=5, action="append", required=True, metavar=("MODE", "CORNER", "FLAT", "VIEW_LOG", "VIEW"),
+                    help="mode, corner, flat session log, view session log, Liberty view")
 parser.add_argument("--sdc", required=True, help="constraints of the views")
 parser.add_argument("--layout", required=True, help="routed database the views come from")
 parser.add_argument("--table", required=True, help="reStructuredText to write")
@@ -136,16 +136,16 @@ bound_notes = []
 flagged = []
 compared = 0
 
-for corner, flat_log, view_log, view in arguments.corner:
+for mode, corner, flat_log, view_log, view in arguments.case:
     flat, bounds, insertion = read_log(flat_log, "flat")
     model, _, _ = read_log(view_log, "model")
     if set(flat) != set(model):
-        fail(f"{corner}: the flat and view sessions time different ports")
+        fail(f"{mode} {corner}: the flat and view sessions time different ports")
     ports = sorted({port for port, _ in flat})
     for group in GROUPS:
         members = [port for port in ports if group_of(port) == group]
         if not members:
-            fail(f"{corner}: no port in group {group}")
+            fail(f"{mode} {corner}: no port in group {group}")
         for check, label, worst in ARCS:
             pairs = [(port, flat[(port, check)], model[(port, check)]) for port in members if (port, check) in flat]
             pairs = [pair for pair in pairs if pair[1] is not None or pair[2] is not None]
@@ -155,12 +155,12 @@ for corner, flat_log, view_log, view in arguments.corner:
             one_sided = [port for port, flat_arc, model_arc in pairs if flat_arc is None or model_arc is None]
             if one_sided:
                 notes.append(f"flagged: {len(one_sided)} arcs on one side only ({one_sided[0]})")
-                flagged.append(f"{corner} {group} {label}: {len(one_sided)} arcs on one side only")
+                flagged.append(f"{mode} {corner} {group} {label}: {len(one_sided)} arcs on one side only")
             both = [(port, flat_arc, model_arc) for port, flat_arc, model_arc in pairs
                     if flat_arc is not None and model_arc is not None]
             compared += len(both)
             if not both:
-                port_rows.append([f"``{group}``", corner, label, "", "", "", "; ".join(notes)])
+                port_rows.append([mode, corner, f"``{group}``", label, "", "", "", "; ".join(notes)])
                 continue
             flat_worst = worst(both, key=lambda pair: pair[1][0])
             model_worst = worst(both, key=lambda pair: pair[2][0])
@@ -173,23 +173,21 @@ for corner, flat_log, view_log, view in arguments.corner:
                     focus = max(flagged_pairs, key=lambda pair: abs(pair[2][0] - pair[1][0]))
                     focus_port, focus_difference = focus[0], focus[2][0] - focus[1][0]
                     break
-            if optimistic:
-                notes.append(f"flagged: {len(optimistic)} ports optimistic by over {TOLERANCE_PS:g} ps, most ``{focus_port}``")
-                flagged.append(f"{corner} {group} {label}: {len(optimistic)} ports where the view is optimistic by "
+            if over:
+                kind = "optimistic" if optimistic else "pessimistic"
+                count = len(optimistic) if optimistic else len(over)
+                notes.append(f"flagged: {count} ports {kind} by over {TOLERANCE_PS:g} ps, most ``{focus_port}``")
+                flagged.append(f"{mode} {corner} {group} {label}: {count} ports where the view is {kind} by "
                                f"more than {TOLERANCE_PS:g} ps, most {focus_port} ({focus_difference:+.2f} ps)")
-            elif over:
-                notes.append(f"flagged: {len(over)} ports pessimistic by over {TOLERANCE_PS:g} ps, most ``{focus_port}``")
-                print(f"note: {corner} {group} {label}: {len(over)} ports where the view is pessimistic by more than "
-                      f"{TOLERANCE_PS:g} ps, most {focus_port} ({focus_difference:+.2f} ps)")
             memory = [pair[0] for pair in both if pair[1][1]]
             if memory:
                 notes.append(f"estimate: {len(memory)} paths at a memory")
             if group == "rst_n" and check == "setup":
                 notes.insert(0, "recovery")
-            port_rows.append([f"``{group}``", corner, label, f"{model_worst[2][0]:.1f}", f"{flat_worst[1][0]:.1f}",
+            port_rows.append([mode, corner, f"``{group}``", label, f"{model_worst[2][0]:.1f}", f"{flat_worst[1][0]:.1f}",
                               signed(difference), "; ".join(notes)])
     for name, used in sorted(bounds.items()):
-        bound_notes.append((corner, name, used))
+        bound_notes.append((mode, corner, name, used))
 
     if set(insertion) != {"min", "max"}:
         fail(f"{flat_log} has no clock insertion")
@@ -203,10 +201,11 @@ for corner, flat_log, view_log, view in arguments.corner:
         notes.append("estimate: a memory sink")
     if abs(largest) > TOLERANCE_PS:
         notes.append("flagged")
-        flagged.append(f"{corner} clock insertion: view and flat differ by {largest:+.2f} ps")
-    insertion_rows.append([corner, f"{insertion['min'][0]:.1f}", f"{insertion['max'][0]:.1f}", f"{view_min:.1f}",
+        flagged.append(f"{mode} {corner} clock insertion: view and flat differ by {largest:+.2f} ps")
+    insertion_rows.append([mode, corner, f"{insertion['min'][0]:.1f}", f"{insertion['max'][0]:.1f}", f"{view_min:.1f}",
                            f"{view_max:.1f}", signed(largest), "; ".join(notes)])
 
+modes = list(dict.fromkeys(mode for mode, *_ in arguments.case))
 lines = [
     f".. Generated by scripts/port_timing.py (make views) from {source_label(arguments.layout, arguments.commit)}",
     "",
@@ -215,23 +214,24 @@ lines = [
     "and the open extractor's SPEF, the view figures from the Liberty view timed as an instance of the",
     "block. The views' delay arcs and clock insertion leave the cell derate to the top, which must apply",
     f"the block's {derate['early']:g} and {derate['late']:g}; their setup and hold arcs already hold it.",
-    f"A group is flagged where any of its ports differs by more than {TOLERANCE_PS:g} ps. Where the view is the",
-    "pessimistic side it costs margin at the top but hides no violation; an optimistic one fails the check.",
+    f"The modes are {' and '.join(modes)}, timed on the same view of each corner. In shift, ``scan_en`` is held",
+    "high and has no arc. A port that differs by more than "
+    f"{TOLERANCE_PS:g} ps either way fails the check and is flagged.",
     "The memories have typical views only, so a figure whose path reaches one is an estimate.",
     "",
 ]
 lines += list_table("Port timing, worst port of each group", [
-    "Ports", "Corner", "Arc", "View (ps)", "Flat (ps)", "Largest difference (ps)", "Note"], port_rows)
+    "Mode", "Corner", "Ports", "Arc", "View (ps)", "Flat (ps)", "Largest difference (ps)", "Note"], port_rows)
 lines += [
     "The top balances its own tree against the clock insertion below, from the ``clk`` pin to the",
     "block's sinks. The view columns are the views' clock tree arcs at zero slew, with the derate applied.",
     "",
 ]
 lines += list_table("Clock insertion", [
-    "Corner", "Min (ps)", "Max (ps)", "View min (ps)", "View max (ps)", "Largest difference (ps)", "Sinks"],
+    "Mode", "Corner", "Min (ps)", "Max (ps)", "View min (ps)", "View max (ps)", "Largest difference (ps)", "Sinks"],
     insertion_rows)
-for corner, name, used in bound_notes:
-    lines.append(f"At {corner}, ``{name}`` uses {used:.1f} ps of its bound, which ignores the clock latency.")
+for mode, corner, name, used in bound_notes:
+    lines.append(f"In {mode} at {corner}, ``{name}`` uses {used:.1f} ps of its bound, which ignores the clock latency.")
 if bound_notes:
     lines += [
         "The view gives that input as a recovery arc against the clock, with the clock insertion counted",
@@ -243,13 +243,13 @@ with open(arguments.table, "w") as output:
     output.write("\n".join(lines))
 
 for row in port_rows:
-    print(f"{row[1]} {row[0].strip('`'):7} {row[2]:26} view {row[3]:>7} flat {row[4]:>7} largest {row[5]:>6} {row[6]}")
+    print(f"{row[0]:5} {row[1]} {row[2].strip('`'):7} {row[3]:26} view {row[4]:>7} flat {row[5]:>7} largest {row[6]:>6} {row[7]}")
 for row in insertion_rows:
-    print(f"{row[0]} clock insertion: flat {row[1]} to {row[2]} ps, view {row[3]} to {row[4]} ps ({row[5]}) {row[6]}")
-for corner, name, used in bound_notes:
-    print(f"{corner} {name}: {used:.2f} ps of the bound used")
+    print(f"{row[0]:5} {row[1]} clock insertion: flat {row[2]} to {row[3]} ps, view {row[4]} to {row[5]} ps ({row[6]}) {row[7]}")
+for mode, corner, name, used in bound_notes:
+    print(f"{mode:5} {corner} {name}: {used:.2f} ps of the bound used")
 if flagged:
     for item in flagged:
         print(f"flagged {item}")
-    fail(f"{len(flagged)} figures where the view is optimistic by more than {TOLERANCE_PS:g} ps or has no match")
-print(f"PASS port timing: {compared} arcs, none optimistic by more than {TOLERANCE_PS:g} ps")
+    fail(f"{len(flagged)} figures where the view and the flat timing differ by more than {TOLERANCE_PS:g} ps or have no match")
+print(f"PASS port timing: {compared} arcs, none more than {TOLERANCE_PS:g} ps from the flat timing")
