@@ -60,8 +60,12 @@ PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl flow/band_release.tcl flow/p
 $(STAMPS)/floorplan.sha: $(SYNTH_DIR)/$(TOP).v $(FLOORPLAN_INPUTS) FORCE
 	$(call stamp,$(DONT_USE) $(THREADS))
 
+# A stage that reruns removes the later stages' results and stamps, so that
+# they rerun too, even where its own result comes out the same.
+later_stamps = $(foreach stage,$(1),$(STAMPS)/$(stage).sha)
+
 $(FLOW_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
-	rm -f $(FLOW_RESULTS)/[123]_* $(FLOW_LOGS)/[123]_*
+	rm -f $(FLOW_RESULTS)/[123]_* $(FLOW_LOGS)/[123]_* $(call later_stamps,place cts global_route detail_route eco)
 	$(FLOW) do-yosys do-1_synth do-floorplan
 	$(call layout_log_check,$(FLOW_LOGS)/2_*.log)
 
@@ -69,7 +73,7 @@ $(STAMPS)/place.sha: $(FLOW_RESULTS)/2_floorplan.odb $(PLACE_INPUTS) FORCE
 	$(call stamp,$(DONT_USE) $(THREADS))
 
 $(FLOW_RESULTS)/3_place.odb: $(STAMPS)/place.sha
-	rm -f $(FLOW_RESULTS)/3_* $(FLOW_LOGS)/3_*
+	rm -f $(FLOW_RESULTS)/3_* $(FLOW_LOGS)/3_* $(call later_stamps,cts global_route detail_route eco)
 	$(FLOW) do-place
 	$(call layout_log_check,$(FLOW_LOGS)/3_*.log)
 	grep -h "FLW-0937\|Scan flops\|FLW-0921" $(FLOW_LOGS)/*.log | sort -u
@@ -128,6 +132,7 @@ check-own-fails:
 	! $(MAKE) --no-print-directory formal-adapt_bins adapt_bins_TASKS=short_reset \
 	  FORMAL_DIR=$(BUILD)/own/formal > $(BUILD)/own/short_reset.log 2>&1
 	grep -q "^FORMAL FAIL adapt_bins short_reset" $(BUILD)/own/short_reset.log
+	$(MAKE) --no-print-directory check-hold-fails
 	@echo "the own checks fail on their bad cases"
 
 # Four-state reset check of the RTL
@@ -176,6 +181,7 @@ include flow/route.mk
 include flow/handoff.mk
 include flow/integration.mk
 include flow/picture.mk
+include flow/hold.mk
 
 # Whole sign-off on the routed layout, with the own checks that it leaves out
 # and the flow's timing against it

@@ -38,7 +38,20 @@ read_routed_parasitics $results/5_4_eco_before.def $results/5_4_eco_before.spef
 report_corner_slack "Routed"
 
 # Hold margin, in ps
+# Hold paths from the data and scan inputs count from the port budgets, whose
+# reference latency a top takes through its clock spine with no CRPR against
+# the capture. Their registers keep a larger hold uncertainty here, so that
+# those paths keep the routed margin of release 1.0.
 set hold_margin $::env(ECO_HOLD_MARGIN)
+set port_captures {}
+foreach path [find_timing_paths -from [get_ports {in_* err_* scan_in*}] -path_delay min \
+                -group_path_count 100000 -endpoint_path_count 1] {
+  set endpoint [get_property $path endpoint]
+  if {[get_cells -quiet -of_objects $endpoint] ne ""} {
+    lappend port_captures {*}[get_pins -of_objects [get_cells -of_objects $endpoint] -filter "is_clock"]
+  }
+}
+set_clock_uncertainty -hold $::env(PORT_HOLD_UNCERTAINTY) $port_captures
 set missed 0
 foreach corner $::env(CORNERS) {
   if {[sta::worst_slack_scene [sta::find_scene $corner] max] < 0} {
@@ -50,6 +63,7 @@ foreach corner $::env(CORNERS) {
 }
 
 if {!$missed} {
+  unset_clock_uncertainty -hold $port_captures
   utl::info FLW 950 "Setup is met and hold has its margin at every corner; no ECO"
   file copy -force $results/5_4_eco_before.odb $results/5_route.odb
   file copy -force $results/5_4_eco_before.def $results/5_route.def
@@ -61,6 +75,7 @@ if {!$missed} {
   # Only the ends under the margin get cells. By default the repair also pads
   # ends that already meet it, which took 1,351 buffers for two such ends.
   repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $hold_margin -hold_missed_only -verbose
+  unset_clock_uncertainty -hold $port_captures
 
   # Only new and changed cells move
   set locked {}

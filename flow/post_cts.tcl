@@ -46,11 +46,30 @@ if {![llength $leaves]} {
 }
 
 # A clock buffer for each memory clock pin
-# Each pin gets a buffer of its own beside it, fed from the net above the
-# nearest leaf buffer, so that it sits at leaf depth. Hanging the pins on a
-# leaf net itself overloaded that leaf and slowed its edges. The delay lines
-# have no rows in their channel, so their buffers stand under them, and a
-# buffer each keeps the long wire up to the pins light.
+# Each pin gets a buffer of its own beside it. Hanging the pins on a leaf net
+# itself overloaded that leaf and slowed its edges. The delay lines have no
+# rows in their channel, so their buffers stand under them, and a buffer each
+# keeps the long wire up to the pins light.
+#
+# The buffer is fed from the net above the parent of the nearest leaf buffer,
+# one level higher than that leaf. Fed beside the leaf, the memories were
+# clocked 27 ps after the flops that write them (median at FF), on top of
+# their own 50 ps of hold, and half of the hold buffers went to their inputs.
+# Paths into the memories had over 100 ps of setup slack at SS.
+proc memory_feed {leaf clock_net} {
+  set net [[$leaf findITerm A] getNet]
+  if {$net eq $clock_net} {
+    return [list $net $leaf]
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set parent [$iterm getInst]
+      return [list [[$parent findITerm A] getNet] $parent]
+    }
+  }
+  return [list $net $leaf]
+}
+
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set count 0
@@ -71,7 +90,8 @@ foreach pin $::memory_clock_pins {
 
   set buffer [odb::dbInst_create $block $buffer_master "clkbuf_memory_$count"]
   set net [odb::dbNet_create $block "clknet_memory_$count"]
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  lassign [memory_feed $nearest $clock_net] feed_net parent
+  [$buffer findITerm A] connect $feed_net
   [$buffer findITerm Y] connect $net
   $iterm connect $net
 
@@ -89,7 +109,7 @@ foreach pin $::memory_clock_pins {
   }
   $buffer setLocation $side $y
   $buffer setPlacementStatus PLACED
-  utl::info FLW 943 "$inst_name/$pin_name on [$buffer getName], fed beside [$nearest getName] [format %.1f [expr {$nearest_distance / double($dbu)}]] um away"
+  utl::info FLW 943 "$inst_name/$pin_name on [$buffer getName], fed beside [$parent getName] above [$nearest getName], [format %.1f [expr {$nearest_distance / double($dbu)}]] um away"
   incr count
 }
 global_connect
@@ -103,10 +123,24 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_corner_slack "Clock tree"
 
-# Setup and hold at both corners
+# Scan chains along the tree
+source [file dirname [info script]]/scan_order.tcl
+estimate_parasitics -placement
+report_corner_slack "Scan chains ordered"
+
+# Setup, then hold, at both corners
+# The kit's delay cells are freed for the hold repair only, for the memory
+# inputs with their 50 ps of hold. HB4xp67 gives 28 ps at FF where BUFx2
+# gives 11, in 1.4 times the area. Freed during the setup repair as well,
+# they changed its sizing and cost 9 ps of setup at sign-off. Later stages
+# bar them again through DONT_USE.
+repair_timing_helper -setup
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+unset_dont_use $delay_cells
 set_memory_hold_margin
-repair_timing_helper
+repair_timing_helper -hold
 clear_memory_hold_margin
+set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
 

@@ -15,13 +15,19 @@ ROUTE_SETTINGS := \
   FUNCTIONAL_SDC=$(CURDIR)/$(FUNC_SDC)
 
 # Timing repair, in ps
-# Routed hold keeps 10 ps beyond the uncertainty, as room for the top's flat
-# timing, which reads hold inside a block a few ps worse. The repairs before
-# routing aim 4 ps further, which is what the estimates there read better
-# than the routed extraction at 99% of the flop inputs. The memories' inputs
-# read up to 19 ps better, so their clock pins get a hold uncertainty of
-# 10 + 16 ps for those repairs (runs/hold_before_routing.rst).
-ROUTE_SETTINGS += SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=14 MEMORY_HOLD_UNCERTAINTY=26 ECO_HOLD_MARGIN=10
+# Routed hold keeps 2 ps beyond the uncertainty. Timed in a top with its clock
+# spine shared up to clk and CRPR on, hold between registers read the same as
+# the block alone (make top-hold), and the flow read hold within 1.3 ps of
+# sign-off (runs/timing_correlation.rst). The repairs before routing aim 4 ps
+# further, which is what the estimates there read better than the routed
+# extraction at 99% of the flop inputs. The memories' inputs read up to 19 ps
+# better, so their clock pins get a hold uncertainty of 10 + 16 ps for those
+# repairs (runs/hold_before_routing.rst). Registers that capture from the
+# data and scan inputs get 10 + 8 ps in the ECO, which keeps the routed margin
+# of release 1.0 on the port paths, whose hold in a top depends on its clock
+# spine (runs/hold_recovery.rst).
+ROUTE_SETTINGS += SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=6 MEMORY_HOLD_UNCERTAINTY=26 PORT_HOLD_UNCERTAINTY=18 \
+  ECO_HOLD_MARGIN=2
 
 # Routed parasitics
 # Routed timing reads parasitics from the open extractor, as sign-off does.
@@ -43,14 +49,15 @@ ROUTE_SETTINGS += \
 ROUTE_FLOW = $(FLOW) $(ROUTE_SETTINGS)
 
 # Each stage starts from the one before it and clears what came after.
-$(STAMPS)/cts.sha: $(FLOW_RESULTS)/3_place.odb flow/cts.tcl flow/post_cts.tcl flow/route_report.tcl flow/memory_hold.tcl $(FUNC_SDC) FORCE
+$(STAMPS)/cts.sha: $(FLOW_RESULTS)/3_place.odb flow/cts.tcl flow/post_cts.tcl flow/scan_order.tcl flow/route_report.tcl \
+  flow/memory_hold.tcl $(FUNC_SDC) FORCE
 	$(call stamp,$(ROUTE_SETTINGS) $(DONT_USE))
 
 $(FLOW_RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
-	rm -f $(FLOW_RESULTS)/[456]_* $(FLOW_LOGS)/[456]_*
+	rm -f $(FLOW_RESULTS)/[456]_* $(FLOW_LOGS)/[456]_* $(call later_stamps,global_route detail_route eco)
 	$(ROUTE_FLOW) do-cts
 	$(call layout_log_check,$(FLOW_LOGS)/4_*.log)
-	grep -h "FLW-094[0-3]" $(FLOW_LOGS)/4_1_cts.log
+	grep -h "FLW-094[0-7]" $(FLOW_LOGS)/4_1_cts.log
 
 $(STAMPS)/global_route.sha: $(FLOW_RESULTS)/4_cts.odb flow/route_setup.tcl flow/route_pin_vias.tcl flow/route_global.tcl \
   flow/memory_hold.tcl flow/route_report.tcl FORCE
@@ -60,7 +67,7 @@ $(STAMPS)/global_route.sha: $(FLOW_RESULTS)/4_cts.odb flow/route_setup.tcl flow/
 # old one is removed first.
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/$(TOP)/base
 $(FLOW_RESULTS)/5_1_grt.odb: $(STAMPS)/global_route.sha
-	rm -f $(FLOW_RESULTS)/[56]_* $(FLOW_LOGS)/[56]_* $(FLOW_REPORTS)/congestion*.rpt
+	rm -f $(FLOW_RESULTS)/[56]_* $(FLOW_LOGS)/[56]_* $(FLOW_REPORTS)/congestion*.rpt $(call later_stamps,detail_route eco)
 	$(ROUTE_FLOW) do-5_1_grt
 	$(call layout_log_check,$(FLOW_LOGS)/5_1_*.log)
 	grep -h "FLW-0941" $(FLOW_LOGS)/5_1_grt.log
@@ -69,7 +76,7 @@ $(STAMPS)/detail_route.sha: $(FLOW_RESULTS)/5_1_grt.odb flow/route_detail.tcl fl
 	$(call stamp,$(ROUTE_SETTINGS))
 
 $(FLOW_RESULTS)/5_2_route.odb: $(STAMPS)/detail_route.sha
-	rm -f $(FLOW_RESULTS)/5_[2-9]* $(FLOW_RESULTS)/5_route* $(FLOW_RESULTS)/6_* $(FLOW_LOGS)/5_[2-9]* $(FLOW_LOGS)/6_*
+	rm -f $(FLOW_RESULTS)/5_[2-9]* $(FLOW_RESULTS)/5_route* $(FLOW_RESULTS)/6_* $(FLOW_LOGS)/5_[2-9]* $(FLOW_LOGS)/6_* $(call later_stamps,eco)
 	$(ROUTE_FLOW) do-5_2_route do-5_3_fillcell
 
 # ECO on the routed database
