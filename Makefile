@@ -53,7 +53,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_DIR)/$(TOP).v \
   DONT_USE_CELLS="$(DONT_USE)" LAYOUT_SCAN_FREE=1 $(LAYOUT_ARGS)
 
-FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/scan_swap.tcl \
+FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/scan_swap.tcl flow/regions.tcl \
   flow/tapcell.tcl flow/pdn.tcl flow/floorplan_def.tcl $(FUNC_SDC)
 PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl flow/band_release.tcl flow/place_report.tcl
 
@@ -103,6 +103,9 @@ check-own-fails:
 	FLOORPLAN_DEF=tests/checks/bad_floorplan.def FLOW_CONFIG=flow/config.mk \
 	  openroad -exit -no_splash scripts/check_floorplan.tcl > $(BUILD)/own/bad_floorplan.log 2>&1 || true
 	grep -q "^floorplan check: [0-9]* failures" $(BUILD)/own/bad_floorplan.log
+	! FLOORPLAN_DEF=tests/checks/misplaced_unit.def FLOW_CONFIG=flow/config.mk \
+	  openroad -exit -no_splash scripts/check_floorplan.tcl > $(BUILD)/own/misplaced_unit.log 2>&1
+	grep -q "^FAIL unit inv_fft registers: only 0 of 1 within" $(BUILD)/own/misplaced_unit.log
 	! python3 scripts/check_vt_share.py tests/checks/slvt_heavy.def > $(BUILD)/own/slvt_heavy.log 2>&1
 	grep -q "^FAIL SLVT share over the limit" $(BUILD)/own/slvt_heavy.log
 	! python3 tests/model/unapplied_taps.py --no-write-back > $(BUILD)/own/no_write_back.log 2>&1

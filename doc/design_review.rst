@@ -115,3 +115,71 @@ that covers it. Runs are the top-level testbench's (``+test=NAME``).
        meanwhile are skipped and counted.
      - ``reset_errors``: D = 3,000 at the system's spacing, the second
        window skipped and the first window's update bit-exact
+
+Floorplan of release 1.1
+========================
+
+Release 1.1 gave each unit a placement region in the order of the data flow
+(specification, section Floorplan). A reader who had no part in the change
+worked cases through it on a layout built with the regions, and reported
+these faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The delay lines' write stream does not run along the south band in
+       two stages, as the plan said. Its registers are named at the top
+       level, so the connectivity vote gave the first stage to the intake
+       (x = 8 to 12 um) and the second to the tail (x = 218 to 237 um). The
+       hop between them crosses all four centre memories on M6 (4,320 um of
+       M6 over the macros, 16 of the 19 M6 segments in the tightest
+       global-route cell at the second channel's mouth, 106%).
+     - serious
+     - Tried: the two stages fenced at the south-west and south-east
+       corners, so that the stream runs under the memories. That added
+       32 mm of global-route wire and left 2 tracks of M6 overflow over
+       work A, from the adaptation unit's nets between its channels, so it
+       was not kept. The hop has over 600 ps of slack at SS, and the layout
+       kept routes with no overflow. The plan now says what is built.
+     - ``runs/unit_regions.rst`` (the trial and its global-route report);
+       sign-off ``slack`` and ``routing``
+   * - F2
+     - The plan left 1,300 um^2 of later cells to the free rows, but 1,566
+       um^2 came from placement to routing, nearly all of it inside the
+       regions, which ended 69 to 77% full against the 62% they were sized
+       for. ``status`` spread from x = 12 to 160 um, not under the response
+       memory.
+     - minor
+     - The plan states the growth and where ``status`` lies. The floorplan
+       check fails a region over 80% full at placement.
+     - ``make check-floorplan`` (region densities 62 to 64% at placement)
+   * - F3
+     - The plan still put the transforms and the bin stage in the middle of
+       the die with the adaptation unit beside the bin stage, and the
+       ``in_*`` pins at mid-height, where they stand at y = 94 to 101 um of
+       126.
+     - minor
+     - Text corrected in the specification's data-flow and floorplan
+       sections.
+     - the layout picture of the release
+   * - F4
+     - The plan's 54.0% placed utilization read 54.6%, and the floorplan
+       check still judged the band under the centre memories as the bin
+       stage's alone (62.6% against 67%), which now holds three units.
+     - minor
+     - Utilization restated. The band check gave way to a density check of
+       each region.
+     - ``make check-floorplan``
+   * - F5
+     - The run record said that the placement stamp does not follow
+       ``flow/regions.tcl``, which the Makefile now lists.
+     - minor
+     - Record corrected.
+     - ``runs/unit_regions.rst``

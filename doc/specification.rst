@@ -63,9 +63,11 @@ The estimates above are the plan's. The first synthesis at two taps came to
 stage hold most of them in their pipelines, commutators and coefficient
 banks.
 
-Data enters at the west edge, passes the two transforms and the bin stage in
-the middle of the die, and leaves at the east edge after the tail adder. The
-adaptation unit sits beside the bin stage, because it writes the shadow bank.
+Data enters at the west edge and runs east through the forward transform and
+the bin stage in the west column, then the inverse transform and the tail
+adder in the east column, and leaves at the east edge. The adaptation unit
+sits between the bin stage and the inverse transform, in the channels
+between its memories and the band under them.
 
 Segment schedule and throughput
 ===============================
@@ -248,9 +250,13 @@ Delay lines
 
 Each tap has a 128 x 64 register file that holds 1,024 samples as a ring. All
 taps write every history and new-data beat, one word of eight samples a
-write. The write stream crosses the die along the south band in two pipeline
-stages, which the tail never notices because its shortest delay is 33
-samples.
+write. The write stream crosses the die in two pipeline stages, which the
+tail never notices because its shortest delay is 33 samples. The first stage
+is placed with the intake on the west edge and the second with the tail in
+the east column, so the stream crosses the centre column in one registered
+hop over the memories on M6 (about 240 um, with over 600 ps of slack at SS).
+Routed along the south band instead, it cost 6% more wire and overflowed M6
+elsewhere (``runs/unit_regions.rst``).
 
 Ring addresses count samples modulo 1,024. Each tap has a base address per
 segment, and sample j of the segment (j from -576) sits at base + j. The base
@@ -414,39 +420,91 @@ with the macros (5,477 um^2 at two taps, 6,039 at four) a first core of
 (16,614 um^2 of cells, taps and memories), so the core was set to 16,614 /
 0.54 = 30,767 um^2 at 2:1: 4,590 sites by 459 rows, 247.86 x 123.93 um,
 30,717 um^2, in a die of 250.02 x 126.09 um (31,525 um^2) with 1.08 um
-margins. The placed design fills 54.0% of it (``make check-floorplan``).
+margins. The placed design of release 1.0 filled 54.0% of it, and with the
+unit regions of release 1.1 it fills 54.6% (``make check-floorplan``).
+
+The memories fix three columns. The centre column runs from x = 110 to
+217 um, with the four adaptation memories on its north edge, a 20 um logic
+channel in each facing pair, free rows under the response memory and a band
+39 um high under all of them. The east column is 31.7 um wide, with the delay
+lines in its north end and the output pins on the east edge. The west column
+is 108 um wide, about twice the plan's 55 um. The channel between the delay
+lines is 13 um wide inside the halos, and rows under 14 um are cut, so it
+holds no cells.
+
+Each unit of the main path and the adaptation unit has a placement region
+(``flow/regions.tcl``), laid out west to east in the order of the data flow.
+A unit is its registers and macros, found by their hierarchical names, and
+the gates that synthesis names ``_NNN_``, each of which takes the unit of most
+of its neighbours. A region is sized from its unit's cell area at the
+placement density of 0.62. The regions steer global placement only. They are
+released before legalization, so that the clock tree and the repair and hold
+buffers are placed freely, and their boxes stay in the layout for the
+floorplan check.
+
+The east end is short of room, so the regions are laid out from there. The
+tail needs 967 um^2, a strip 31 um high across the east column under the
+delay lines, beside the output pins. The inverse transform takes the rest of
+the east column (1,767 um^2), the band east of the second channel (1,427
+um^2) and a strip 9 um high along the south edge for the other 362 um^2. The
+adaptation unit takes both channels (3,063 um^2) and, for the other 1,590
+um^2, the top 30 um of the band between the two channels' mouths, so that its
+nets between the channels pass under the memories. Cells of the unit west of
+the capture memory or under the response memory sent those nets over the
+memories on M6, the only horizontal layer there, and global routing
+overflowed. The bin stage fills the band west of the first channel, 108 um
+long, so it reaches 90 um into the west column. The intake stands on the west
+edge level with its pins, and the forward transform over the bin stage's
+band, from the intake to the capture memory. The rows under the response
+memory belong to no region.
 
 .. list-table::
    :header-rows: 1
 
-   * - Region
-     - Width
-     - Contents
-   * - west
-     - about 55 um
-     - intake at mid-height on the west edge, ``fwd_fft``
-   * - north centre
-     - about 108 um
-     - the four adaptation memories on the north edge as two facing pairs
-       (capture with the response, work A with work B), pins towards a
-       20 um logic channel in each pair; ``adapt`` logic;
-       error pins and their flops beside the capture memory
-   * - south centre
-     - same column
-     - ``bin_stage`` at no more than 65% local density, under the adaptation
-       memories
-   * - east
-     - about 69 um
-     - ``inv_fft``, ``tail``, the delay lines in the north-east beside
-       work B, output flops on the east edge
-   * - south edge
-     -
-     - ``clk`` at the west end, ``rst_n``, ``scan_*``
+   * - Unit
+     - Cells (um^2)
+     - Region (um^2)
+     - Boxes, x and y (um)
+   * - ``intake``
+     - 286
+     - 460
+     - 1.1-13.1, 78.6-116.9
+   * - ``fwd_fft``
+     - 1,981
+     - 3,198
+     - 13.1-109.3, 40.0-73.2
+   * - ``bin_stage``
+     - 2,680
+     - 4,328
+     - 20.1-128.0, 1.1-40.0 and 128.0-142.3, 1.1-10.3
+   * - ``inv_fft``
+     - 2,205
+     - 3,562
+     - 218.2-248.9, 1.1-58.9; 181.5-218.2, 1.1-40.0;
+       142.3-181.5, 1.1-10.3
+   * - ``tail``
+     - 600
+     - 962
+     - 218.2-248.9, 58.9-90.2
+   * - ``adapt``
+     - 2,885
+     - 4,651
+     - 128.0-146.1, 40.0-125.0; 181.5-199.5, 40.0-125.0;
+       128.0-181.5, 10.3-40.0
 
-The columns are sized by area. The 256 x 128 memories are 84 um tall, so the
-band under them is about 32 um high, 3,450 um^2 over the centre column
-against 2,070 um^2 of bin-stage cells. Macros use orientations R0 and MY only,
-sit on the manufacturing grid and have a halo.
+``status``, the reset synchronizer and the clock, repair and hold buffers
+have no region. They add about 1,500 um^2 from placement to routing, nearly
+all of it inside the regions, which end 69 to 77% full, and ``status``
+spreads along its readers between the intake and the channels.
+``make check-floorplan`` requires 95% of each unit's registers and clock
+gates within 5 um of its region, the main path's regions in west-to-east
+order, and no region more than 80% full at placement. Pins are placed as
+follows: ``clk`` at the west end of the south edge with ``rst_n`` and
+``scan_*``, the intake's ``in_*`` on the west edge in the upper half
+(y = 94 to 101 um), ``out_*`` on the east edge under the
+delay lines and ``err_*`` on the north edge over the capture memory's channel.
+Macros use orientations R0 and MY only, sit on the manufacturing grid and
+have a halo.
 
 Signals route on M1 to M7. M8 and M9 carry power only, the block's supply
 pins are M9 straps, and the macros get M5 straps over their M4 supply pins.

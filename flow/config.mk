@@ -55,3 +55,8 @@ export SKIP_REPORT_METRICS    = 1
 export SCAN_CHAINS            = 8
 export POST_PDN_TCL           = $(FLOW_DIR)/floorplan_def.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/band_release.tcl
+
+# Unit regions
+# The floorplan sizes a region for each unit at the placement density. The
+# regions hold global placement only.
+export UNIT_REGION_DENSITY    = $(PLACE_DENSITY)

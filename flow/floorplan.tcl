@@ -61,3 +61,5 @@ set_io_pin_constraint -pin_names [pins_in_order {err_valid err_data}] -group -or
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
 source [file dirname [info script]]/scan_swap.tcl
+
+source [file dirname [info script]]/regions.tcl

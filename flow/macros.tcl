@@ -7,7 +7,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_x [expr {[$core xMin] / double($dbu)}]
-set core_top [expr {[$core yMax] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
 
 # Find by master and instance path
@@ -87,11 +86,3 @@ place_memory [dict get $memories response] $left R0
 set left [expr {$left - $channel_adapt - $ram_width}]
 place_memory [dict get $memories capture] $left MY
 puts "Centre column from [format %.2f [expr {$left - $core_x}]] um, delay lines from [format %.2f [expr {$lines_left - $core_x}]] um"
-
-# Bin stage band
-# The band under the centre memories holds the bin stage; keep it at 65%
-# density. The limit steers global placement only and is lifted after it.
-set band_top [expr {$core_top - 84.0}]
-set band [odb::dbBlockage_create $block [expr {round($left * $dbu)}] [$core yMin] \
-  [expr {round($lines_left * $dbu)}] [expr {round($band_top * $dbu)}]]
-$band setMaxDensity 65

@@ -1,6 +1,6 @@
 # Layout pictures, and the worst-path excerpt of the sign-off run
 
-.PHONY: picture congestion-pictures worst-paths
+.PHONY: picture congestion-pictures worst-paths unit-nets
 
 # The picture is drawn from whatever routed DEF is there; it never rebuilds the layout.
 PICTURE_COMMIT ?= $(shell git rev-parse --short HEAD)
@@ -11,6 +11,18 @@ picture:
 	@test -f $(FLOW_RESULTS)/6_final.def || { echo "$(FLOW_RESULTS)/6_final.def is missing: make gds first"; exit 1; }
 	python3 scripts/layout_picture.py --def $(FLOW_RESULTS)/6_final.def $(addprefix --lef ,$(PICTURE_LEFS)) \
 	  --commit $(PICTURE_COMMIT) --stage routed --out doc/images/routed.png
+
+# Wire length and the longest nets between units, on the routed DEF or any
+# other given as UNIT_NETS_DEF
+UNIT_NETS_DEF ?= $(FLOW_RESULTS)/6_final.def
+UNIT_NETS_REPORT ?= $(BUILD)/unit_nets/$(basename $(notdir $(UNIT_NETS_DEF))).txt
+
+unit-nets:
+	@test -f $(UNIT_NETS_DEF) || { echo "$(UNIT_NETS_DEF) is missing"; exit 1; }
+	mkdir -p $(dir $(UNIT_NETS_REPORT))
+	python3 scripts/unit_nets.py --def $(UNIT_NETS_DEF) $(addprefix --lef ,$(PICTURE_LEFS)) --worst 15 > $(UNIT_NETS_REPORT) \
+	  || { cat $(UNIT_NETS_REPORT); exit 1; }
+	head -20 $(UNIT_NETS_REPORT)
 
 # M6 demand after global routing
 # The router writes its congestion report only while an edge is over, so it

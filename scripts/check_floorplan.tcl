@@ -21,9 +21,11 @@ close $config
 
 # Target figures
 set utilization_max 0.60
-set band_density_max 0.67
+set region_density_max 0.80
 set chain_spread_max 0.05
 set clock_corner_share 0.10
+set region_margin 5.0
+set region_share_min 0.95
 
 # Design
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -73,8 +75,6 @@ if {$utilization > $utilization_max} {
   fail "utilization [format %.1f [expr {100 * $utilization}]]% is over [expr {100 * $utilization_max}]%"
 }
 
-set centre_left 1e12
-set centre_right 0
 foreach memory $memories {
   set name [$memory getName]
   set box [$memory getBBox]
@@ -100,10 +100,6 @@ foreach memory $memories {
       fail "memory $name faces [$other getName] with its pins"
     }
   }
-  if {[string match fakeram* [[$memory getMaster] getName]]} {
-    set centre_left [expr {min($centre_left, [$box xMin])}]
-    set centre_right [expr {max($centre_right, [$box xMax])}]
-  }
   set keepout [odb::Rect]
   $keepout init [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]
   foreach inst [$block getInsts] {
@@ -116,22 +112,95 @@ foreach memory $memories {
   }
 }
 
-# Bin stage band under the centre memories
-set band_top [expr {[$core yMax] - round(84.0 * $dbu)}]
-set band_area [expr {($centre_right - $centre_left) * ($band_top - [$core yMin]) / $dbu / $dbu}]
-set band_cells 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] eq "BLOCK"} continue
-  lassign [$inst getLocation] x y
-  if {$x >= $centre_left && $x < $centre_right && $y < $band_top} {
-    set band_cells [expr {$band_cells + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+# Region density
+# Every cell inside a unit's region counts, whatever its unit. Regions are
+# sized at the placement density, and past 80% at placement a region leaves
+# too little room for the clock tree and the hold buffers that come later.
+foreach region [$block getRegions] {
+  set room 0.0
+  set cells 0.0
+  foreach box [$region getBoundaries] {
+    set room [expr {$room + ([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin]) / $dbu / $dbu}]
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master getType] ne "CORE"} continue
+      lassign [$inst getLocation] x y
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        set cells [expr {$cells + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+      }
+    }
+  }
+  if {$room > 0} {
+    set density [expr {$cells / $room}]
+    puts [format "region %-9s density %.1f%%" [$region getName] [expr {100 * $density}]]
+    if {$density > $region_density_max} {
+      fail "region [$region getName] is [format %.1f [expr {100 * $density}]]% full"
+    }
   }
 }
-set band_density [expr {$band_cells / $band_area}]
-puts "bin stage band density [format %.1f [expr {100 * $band_density}]]%"
-if {$band_density > $band_density_max} {
-  fail "the band under the centre memories is [format %.1f [expr {100 * $band_density}]]% full"
+
+# Unit regions
+# Each unit's region stays in the DEF after global placement. Its registers
+# and clock gates, which keep the unit's name, must lie within region_margin of it,
+# which covers legalization, and the main path's regions must run west to
+# east in the order of the data flow.
+set main_path {intake fwd_fft bin_stage inv_fft tail}
+set previous_centre -1.0
+set previous_unit ""
+foreach unit [concat $main_path adapt] {
+  set region [$block findRegion $unit]
+  if {$region eq "NULL" || [llength [$region getBoundaries]] == 0} {
+    fail "unit $unit has no region"
+    continue
+  }
+  set boxes [$region getBoundaries]
+  set area 0.0
+  set moment 0.0
+  foreach box $boxes {
+    set area [expr {$area + double([$box getDX]) * [$box getDY]}]
+    set moment [expr {$moment + double([$box getDX]) * [$box getDY] * ([$box xMin] + [$box xMax]) / 2.0}]
+  }
+  set centre [expr {$moment / $area / $dbu}]
+  if {$unit in $main_path} {
+    if {$centre <= $previous_centre} {
+      fail "region $unit (centre x [format %.1f $centre] um) is not east of $previous_unit"
+    }
+    set previous_centre $centre
+    set previous_unit $unit
+  }
+
+  set margin [expr {round($region_margin * $dbu)}]
+  set registers 0
+  set inside 0
+  set stray ""
+  foreach inst [$block getInsts] {
+    if {![string match "u_$unit.*" [$inst getName]] || ![regexp {^(SDFH|DFF|ICG)} [[$inst getMaster] getName]]} continue
+    incr registers
+    set cell [$inst getBBox]
+    set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+    set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+    set found 0
+    foreach box $boxes {
+      if {$x >= [$box xMin] - $margin && $x <= [$box xMax] + $margin && $y >= [$box yMin] - $margin && $y <= [$box yMax] + $margin} {
+        set found 1
+        break
+      }
+    }
+    if {$found} {
+      incr inside
+    } elseif {$stray eq ""} {
+      set stray [format "%s at (%.1f, %.1f)" [$inst getName] [expr {$x / $dbu}] [expr {$y / $dbu}]]
+    }
+  }
+  if {$registers == 0} {
+    fail "unit $unit has no registers"
+    continue
+  }
+  set share [expr {double($inside) / $registers}]
+  puts [format "unit %-9s %5d of %5d registers in its region (%.1f%%), centre x %.1f um" $unit $inside $registers [expr {100 * $share}] $centre]
+  if {$share < $region_share_min} {
+    fail "unit $unit registers: only $inside of $registers within [format %.0f $region_margin] um of its region, first outside $stray"
+  }
 }
 
 # Pin sides
