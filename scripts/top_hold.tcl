@@ -3,12 +3,13 @@
 foreach library $::env(TOP_HOLD_LIBS) {
   read_liberty $library
 }
-foreach file [list $::env(TOP_HOLD_NETLIST) $::env(TOP_HOLD_SPEF) $::env(TOP_HOLD_SDC)] {
+proc require_file {file} {
   if {![file readable $file]} {
     puts "FAIL top hold: $file is missing"
     exit 1
   }
 }
+require_file $::env(TOP_HOLD_NETLIST)
 set cell $::env(TOP_HOLD_CELL)
 set out_dir $::env(TOP_HOLD_DIR)
 file mkdir $out_dir
@@ -39,6 +40,8 @@ if {"clk" ni $ports} {
   puts "FAIL top hold: the netlist of $cell has no clk port"
   exit 1
 }
+require_file $::env(TOP_HOLD_SPEF)
+require_file $::env(TOP_HOLD_SDC)
 set wrapper $out_dir/top_[pid].v
 set out [open $wrapper w]
 puts $out "module ${cell}_top ([join $ports {, }]);"
