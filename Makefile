@@ -19,7 +19,7 @@ RTL_FILES   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 comma := ,
 space := $(subst ,, )
 
-.PHONY: all synth floorplan place equivalence early check-floorplan check-vt check-own-fails signoff-design check-model check-units xcheck check signoff signoff-record clean FORCE
+.PHONY: all synth frozen-pins floorplan place equivalence early check-floorplan check-vt check-own-fails signoff-design check-model check-units xcheck check signoff signoff-record clean FORCE
 all: place
 
 # Content stamps
@@ -53,7 +53,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_DIR)/$(TOP).v \
   DONT_USE_CELLS="$(DONT_USE)" LAYOUT_SCAN_FREE=1 $(LAYOUT_ARGS)
 
-FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/scan_swap.tcl flow/regions.tcl \
+FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/frozen_pins.tcl flow/macros.tcl flow/scan_swap.tcl flow/regions.tcl \
   flow/tapcell.tcl flow/pdn.tcl flow/floorplan_def.tcl $(FUNC_SDC)
 PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl flow/band_release.tcl flow/place_report.tcl
 
@@ -79,6 +79,12 @@ $(FLOW_RESULTS)/3_place.odb: $(STAMPS)/place.sha
 	grep -h "FLW-0937\|Scan flops\|FLW-0921" $(FLOW_LOGS)/*.log | sort -u
 
 $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/3_place.v: $(FLOW_RESULTS)/3_place.odb
+
+# Pins frozen at release 1.0
+FROZEN_RELEASE := 55d1012
+frozen-pins:
+	git show $(FROZEN_RELEASE):views/req_engine.lef | python3 scripts/frozen_pins.py - --minimum 122 \
+	  --source "the abstract of release 1.0 (views/req_engine.lef at $(FROZEN_RELEASE))" > flow/frozen_pins.tcl
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
@@ -106,6 +112,8 @@ check-own-fails:
 	! FLOORPLAN_DEF=tests/checks/misplaced_unit.def FLOW_CONFIG=flow/config.mk \
 	  openroad -exit -no_splash scripts/check_floorplan.tcl > $(BUILD)/own/misplaced_unit.log 2>&1
 	grep -q "^FAIL unit inv_fft registers: only 0 of 1 within" $(BUILD)/own/misplaced_unit.log
+	! python3 scripts/frozen_pins.py tests/checks/shapeless_pin.lef --source "a bad case" > $(BUILD)/own/shapeless_pin.log 2>&1
+	grep -q "^FAIL frozen pins: line 6: pin a has no shape" $(BUILD)/own/shapeless_pin.log
 	! python3 scripts/check_vt_share.py tests/checks/slvt_heavy.def > $(BUILD)/own/slvt_heavy.log 2>&1
 	grep -q "^FAIL SLVT share over the limit" $(BUILD)/own/slvt_heavy.log
 	! python3 tests/model/unapplied_taps.py --no-write-back > $(BUILD)/own/no_write_back.log 2>&1

@@ -1,0 +1,6 @@
+PIN a
+ DIRECTION INPUT ;
+ USE SIGNAL ;
+ PORT
+ END
+END a
