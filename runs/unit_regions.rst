@@ -239,3 +239,35 @@ The regions alone cost 0.9 mW on the workload, and the hold changes alone
 saved 1.9 mW (81.5 mW on the layout of the hold changes with 1.0's
 placement, in its whole sign-off run), so the two together land 1.3 mW
 under 1.0.
+
+Pins and the last M6 track
+==========================
+
+The layout above still let the flow's pin placer, which runs after global
+placement, choose each pin's place on its edge from the cells that it
+drives. With the regions, 105 of the 124 pins moved against release 1.0,
+``out_data[11]`` by 6 um, while the pins are frozen for the top. The
+floorplan now places every signal pin where the abstract of release 1.0
+has it (``flow/frozen_pins.tcl``), and the placer leaves placed pins alone
+(``Number of I/O 0`` in its log). The routed DEF's pins equal those of 1.0.
+
+The changed pins moved the placement a little, and one M6 gcell at the east
+edge of working memory A went one track over again, on the adaptation
+unit's nets between its two channels::
+
+  M6              565629        129073           22.82%             1 /  0 /  1
+  violation type: Horizontal congestion, capacity:7 usage:8, bbox = (179.5500, 47.8800) - (180.1200, 48.4500)
+
+M6 is the only horizontal layer over a memory and carries no cell pins, so
+its reserve went from 0.15 to 0.10 (``flow/route_setup.tcl``). Global
+routing then ended with no overflow, and detailed routing with no
+violation, though the router's own estimate reads the tightest area at
+123% of what detailed routing fills::
+
+  Total          4224954        730983           17.30%             0 /  0 /  0
+  [INFO GRT-9011] Tightest area (177.8, 50.2) (180.1, 52.4) um: 123% of what detailed routing can fill; 0.9% of the die is above 100%.
+  [INFO DRT-0199]   Number of violations = 0.
+
+A cut of the reserve over the memories alone did not serve: the router's
+region adjustment only takes capacity away, and the run went to 178 tracks
+over. The release figures are those of this layout, in ``release_1_1.rst``.
