@@ -341,13 +341,15 @@ Scan
 ====
 
 Every register except the two synchronizer flops is a scan flop, 15,596 in
-all, in 8 chains from ``scan_in[i]`` to ``scan_out[i]``. The chains were
+all, in 8 chains from ``scan_in[i]`` to ``scan_out[i]``. The chains are
 stitched by location after a first global placement: the die is cut into 8
-north-south stripes with equal flop counts, chain 0 in the west, and each
-chain runs up the west half of its stripe and down the east half in bands of
-5.4 um. The lengths come from the flow's stitch report of the layout of
-2cec81e (the ``FLW-0921`` lines of the placement log
-``3_1_place_gp_skip_io.log``).
+north-south stripes with equal flop counts, chain 0 in the west. Once the
+clock tree stands, each chain's flops are put in a new order along the tree,
+leaf buffer by leaf buffer with the latest-clocked leaf first, so that
+most stretches stay on one leaf and the others run from a later- to an
+earlier-clocked leaf (``flow/scan_order.tcl``). The lengths come from the flow's stitch report
+(the ``FLW-0921`` lines of the placement log ``3_1_place_gp_skip_io.log``),
+which the reordering keeps.
 
 .. list-table::
    :header-rows: 1

@@ -498,9 +498,10 @@ all of it inside the regions, which end 69 to 77% full, and ``status``
 spreads along its readers between the intake and the channels.
 ``make check-floorplan`` requires 95% of each unit's registers and clock
 gates within 5 um of its region, the main path's regions in west-to-east
-order, and no region more than 80% full at placement. Pins are placed as
-follows: ``clk`` at the west end of the south edge with ``rst_n`` and
-``scan_*``, the intake's ``in_*`` on the west edge in the upper half
+order, and no region more than 80% full at placement. The pins are frozen
+where release 1.0 placed them (``flow/frozen_pins.tcl``, made from that
+release's abstract), because the top routes to them: ``clk`` at the west end
+of the south edge with ``rst_n`` and ``scan_*``, the intake's ``in_*`` on the west edge in the upper half
 (y = 94 to 101 um), ``out_*`` on the east edge under the
 delay lines and ``err_*`` on the north edge over the capture memory's channel.
 Macros use orientations R0 and MY only, sit on the manufacturing grid and

@@ -46,20 +46,30 @@ foreach inst [$block getInsts] {
   dict set next $source $inst
 }
 
-# The chain's tail is the first pin on the way from the last flop's QN to
-# scan_out: a buffer's input, or the port itself.
+# The chain's tail is the pin that the new last flop will drive: the first
+# pin on the way from the last flop's QN to scan_out after which the way
+# carries nothing else. Repair may hang the last flop's functional loads on a
+# buffer of that way, and moving that buffer's input would hand them to
+# another flop.
 proc chain_tail {bterm} {
   set net [$bterm getNet]
   set tail $bterm
+  set exclusive 1
   while {1} {
     set driver ""
+    set loads [llength [$net getBTerms]]
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
+      } else {
+        incr loads
       }
     }
     if {$driver eq ""} {
       return ""
+    }
+    if {$loads > 1} {
+      set exclusive 0
     }
     set inst [$driver getInst]
     if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -68,8 +78,10 @@ proc chain_tail {bterm} {
     if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
       return ""
     }
-    set tail [$inst findITerm A]
-    set net [$tail getNet]
+    if {$exclusive} {
+      set tail [$inst findITerm A]
+    }
+    set net [[$inst findITerm A] getNet]
   }
 }
 
@@ -145,26 +157,30 @@ proc walk {flops x y} {
   return $order
 }
 
-# Nets left without loads once a stretch moves, with the buffers that drove them
-proc remove_unloaded {net} {
+# Buffers left without loads once a stretch moves
+# They are collected here and removed at the end through the timer's own
+# network commands, so that the timer sees them go.
+proc unloaded_buffers {net} {
+  set found {}
   while {$net ne "NULL" && ![llength [$net getBTerms]]} {
     set driver ""
     set loads 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
-      } else {
+      } elseif {[lsearch -exact $::scan_order_leaving [$iterm getInst]] < 0} {
         incr loads
       }
     }
-    if {$loads || $driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
-      return
+    if {$loads || $driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]
+        || [lsearch -exact $::scan_order_leaving $driver] >= 0} {
+      break
     }
-    set input [[$driver findITerm A] getNet]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    set net $input
+    lappend found $driver
+    lappend ::scan_order_leaving $driver
+    set net [[$driver findITerm A] getNet]
   }
+  return $found
 }
 
 # New order of each chain
@@ -172,7 +188,8 @@ proc remove_unloaded {net} {
 # latest-clocked leaf first and by nearest neighbour within a leaf, so that a
 # stretch stays on one leaf or runs from a later-clocked flop to an earlier
 # one. The stitch by location came before the tree and could not see leaves.
-set removed 0
+set unloaded {}
+set ::scan_order_leaving {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set flops [lindex $chain_flops $chain]
 
@@ -238,9 +255,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     $tail connect $net
   }
   foreach old $old_nets {
-    set before [llength [$block getInsts]]
-    remove_unloaded $old
-    incr removed [expr {$before - [llength [$block getInsts]]}]
+    lappend unloaded {*}[unloaded_buffers $old]
   }
 
   # Stretch report
@@ -263,6 +278,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   utl::info FLW 946 [format "Scan chain %d ordered: %d flops on %d leaves, %d stretches on one leaf, %d later to earlier, capture at most %.1f ps after launch at %s, %.0f um between flops (%.0f as stitched)" \
     $chain [llength $order] [llength $ranked] $shared $later $worst [string toupper $order_corner] [expr {$wire / double($dbu)}] [expr {$stitched_wire / double($dbu)}]]
 }
-if {$removed} {
-  utl::info FLW 947 "$removed buffers left without loads by the new stretches removed"
+foreach inst $unloaded {
+  set output [[$inst findITerm Y] getNet]
+  delete_instance [get_cells [$inst getName]]
+  delete_net [get_nets [$output getName]]
+}
+if {[llength $unloaded]} {
+  utl::info FLW 947 "[llength $unloaded] buffers left without loads by the new stretches removed"
 }

@@ -5,12 +5,14 @@ Hold buffers recovered at their cause
 Release 1.0 of ``req_engine`` routed with 13,721 hold buffers (1,054.1 um2,
 8.7% of the cell area). We took the need apart at FF on the routed layout of
 1.0 with ``make hold-breakdown``, changed the flow where the numbers pointed,
-and rebuilt the layout from the floorplan to GDS at ``THREADS=4`` in a working
-copy. All figures after the change are from that copy's ``6_final``, except
-the comparison of candidates, which was made at global route (``5_1_grt``).
-Placement is unchanged, and the first run at four threads gave the same
-12,347 and 13,719 hold buffers after the tree and after global routing as
-1.0.
+and rebuilt the layout from the floorplan to GDS, first at ``THREADS=4`` and
+then at the default eight threads on 64c03b1, which gave the same layout.
+All figures after the change are from that layout's ``6_final`` and its
+sign-off runs, except the comparison of candidates, which was made at
+global route (``5_1_grt``). Placement is that of 1.0: the first run at four
+threads gave the same 12,347 and 13,719 hold buffers after the tree and
+after global routing as 1.0. The unit regions of ``unit_regions.rst`` came
+later, and the release figures are in ``release_1_1.rst``.
 
 Where the hold need came from
 =============================
@@ -240,6 +242,18 @@ because the memories now arrive first (``u_adapt.u_capture`` ``clk``). The
 scan shift simulation passed on every chain, and detailed routing, ECO
 included, ended with no violation. The ECO found 19 port endpoints under
 their margin and added 12 buffers.
+
+A whole sign-off run of this layout (64c03b1, ``signoff run`` without
+``--record``) passed every check but two that it was expected to fail: the
+rebuilt check, because the committed views were still those of 1.0, and the
+record check, because three figures had left the recorded ones::
+
+  fail cell_area_um2: 11250, recorded as 12167 (within 243)
+  fail power_mw: 81.501, recorded as 83.417 (within 1.67)
+  fail wire_length_um: 3.8215e+05, recorded as 3.6602e+05 (within 7.32e+03)
+
+So the hold cells that went took 1.9 mW of the workload power with them,
+and the chain order added 16 mm of routed wire.
 
 What failed or went unchecked
 =============================

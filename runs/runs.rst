@@ -168,3 +168,68 @@ adjusted capacity, which detailed routing resolved with no violation.
      - 57.9%
      - 8.1%
      - ``release_1_0.rst`` (55d1012, the layout of 2cec81e built again)
+   * - hold_recovery
+     - 2
+     - GDS, whole sign-off (all but rebuilt and record passed)
+     - 66,153
+     - 30,717
+     - +43.4
+     - 0.00
+     - +6.5 at FF
+     - 0
+     - 0
+     - 54.8%
+     - 8.6%
+     - ``hold_recovery.rst`` (64c03b1; placement of 1.0)
+   * - unit_regions
+     - 2
+     - GDS, sign-off slack and power
+     - 80,070
+     - 30,717
+     - +40.1
+     - 0.00
+     - +11.2 at FF
+     - 0
+     - 0 (flow)
+     - 58.4%
+     - 7.6%
+     - ``unit_regions.rst`` (regions alone, 1.0's hold repair)
+   * - regions_and_hold
+     - 2
+     - GDS, sign-off slack and power
+     - 67,479
+     - 30,717
+     - +43.3
+     - 0.00
+     - +6.2 at FF
+     - 0
+     - 0 (flow)
+     - 55.3%
+     - 9.5%
+     - ``unit_regions.rst`` (4bcdfe2)
+   * - write_stream_fenced
+     - 2
+     - global route, dropped
+     - not measured
+     - 30,717
+     - not measured
+     - not measured
+     - not measured
+     - 2 (M6)
+     - not routed
+     - not measured
+     - not measured
+     - ``unit_regions.rst``, ``design_review.rst`` F1
+   * - frozen_pins
+     - 2
+     - global route, dropped
+     - not measured
+     - 30,717
+     - not measured
+     - not measured
+     - not measured
+     - 1 (M6)
+     - not routed
+     - not measured
+     - not measured
+     - ``unit_regions.rst`` (9efb915 with the M6 reserve of 0.15)
