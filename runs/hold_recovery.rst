@@ -273,3 +273,35 @@ What failed or went unchecked
   integrated layout has to cover them.
 * The chain order ignores wire length between leaves. A leaf order that also
   follows the stripe could take back part of the 28 mm.
+
+A fault of the chain order, found by the sign-off
+=================================================
+
+With the unit regions and the frozen pins in (``unit_regions.rst``), the
+first whole sign-off of the new layout (d0458ab, ``make signoff-record`` on
+a clean checkout) failed three checks that the layout of 64c03b1 had
+passed::
+
+  FAIL  equiv        5 of 6 items passed
+  FAIL  rtl          5 of 6 items passed
+        fail registers: 58 of 15598 registers' next states differ from the RTL: u_inv_fft.transform.stage2.multiplier.ii[10], ...
+  FAIL  gatesim      12 of 24 items passed
+        fail final/test=workload: ... BENCH FAIL cycle 3554: out_data 14e2, expected 13e2
+
+The cone of ``ii[10]`` in the routed netlist held an adaptation register,
+``u_adapt.u_fft.operand_p[16]``. On that layout, placement repair had
+buffered the functional loads of chain 6's last flop behind the buffer that
+led to ``scan_out[6]`` (``rebuffer5435``, fed from ``scan_out_buffered_6``).
+The chain order took the first buffer on the way to ``scan_out`` as the
+chain's tail and moved its input to the chain's new last flop, so those 22
+gates were handed to another flop. The hold-only layout had no functional
+load on that way, so nothing showed there.
+
+The tail is now the first pin after which the way to ``scan_out`` carries
+nothing else (``chain_tail`` in ``flow/scan_order.tcl``), and on the
+rebuilt layout ``rebuffer5435`` stays on ``scan_out_buffered_6``. Buffers
+that a moved stretch leaves without loads are removed through the timer's
+network commands rather than the database's. The release run's ``equiv``,
+``rtl`` and ``gatesim`` checks cover the fix (``release_1_1.rst``). Not
+done: a check of the chain order alone, since the flow's own equivalence
+proof stops at placement, before the chains are ordered.
