@@ -11,9 +11,9 @@ corner. Inside, signals use M1 to M7 and the supply grid M1, M2 and M5 to M9,
 and the top sees the block through its LEF abstract and its SS and FF
 Liberty views. Port functions are in :doc:`interface`.
 
-The measured figures on this page come from the routed layout of commit
-2cec81e (the same layout as 9f05ca5's, from which the committed views were
-written): its hand-off views, the flow's own logs, the sign-off's checks of
+The measured figures on this page come from the routed layout of release
+1.1, built by commit fcbb899 and again by the release commit: its hand-off
+views, the flow's own logs, the sign-off's checks of
 the same layout and ``make idle-power``. Each section says which. The port
 budgets are the constraints', and the latency and the configuration are the
 specification's.
@@ -95,10 +95,10 @@ east-west, cross the row and drop V9 vias onto every M9 strap they pass. A
 Pad strap over an engine meets all 46 of its supply straps, so the engine's x
 position does not matter to the grid.
 
-The sign-off's ``ir`` check on the layout of 2cec81e feeds each net at its
-23 M9 straps as ideal supplies and measured a static drop of 0.88% (6.2 mV)
-on ``VDD`` and 1.01% (7.1 mV) on ``VSS`` at the workload's power, against a
-limit of 2% a rail. The top's own drop comes on top of that, and so does the
+The sign-off's ``ir`` check on the layout of release 1.1 feeds each net at its
+23 M9 straps as ideal supplies and measured a static drop of 0.76% (5.32 mV)
+on ``VDD`` and 0.79% (5.55 mV) on ``VSS`` at the workload's power, against a
+limit of 2% a rail, both beside delay line 0. The top's own drop comes on top of that, and so does the
 drop along each M9 strap between the Pad straps that feed it, so the Pad
 straps should cross the engines at a short pitch.
 
@@ -228,7 +228,7 @@ that launch into or capture from the engine's ports: the clock must reach an
 engine's pin earlier than those registers by the engine's mean insertion
 delay. The port timing of the hand-off views in each mode and the clock
 insertion at each corner, which ``make views`` generates for the layout of
-2cec81e, are:
+release 1.1, are:
 
 .. include:: ../views/port_timing.rst
 
@@ -481,20 +481,20 @@ their share is an estimate.
      - Clock network (mW)
      - Source
    * - workload (the sign-off's bench)
-     - 83.4
+     - 81.9
      - 34.4
-     - 7.8
-     - the sign-off's ``power`` check on the layout of 2cec81e
+     - 8.1
+     - the sign-off's ``power`` check on the layout of release 1.1
    * - idle
-     - 49.5
+     - 49.3
      - 22.3
-     - 6.3
-     - ``make idle-power`` on the routed layout of 2cec81e
+     - 6.6
+     - ``make idle-power`` on the routed layout of release 1.1
 
 The workload figure includes the stated power of the memories (1.5 mW for
 each 128 x 64 and 256 x 64 macro and 2.5 mW for each 256 x 128, 12 mW in
 all), which the sign-off adds to their views. The idle figure does not, so
-the workload compares with it at 71.4 mW.
+the workload compares with it at 69.9 mW.
 
 Idle is one segment of random samples, then no beat offered for 4,000
 cycles, with every input holding its last value and ``err_valid`` and
@@ -513,7 +513,7 @@ simulations run without cell delays.
 What was checked
 ================
 
-Checked on the layout of 2cec81e:
+Checked on the layout of release 1.1:
 
 * the pin table: every signal pin is an RTL port bit of the same direction on
   exactly one edge, the supply pins are there (``make pin-table``; the script

@@ -209,27 +209,40 @@ adjusted capacity, which detailed routing resolved with no violation.
      - ``unit_regions.rst`` (4bcdfe2)
    * - write_stream_fenced
      - 2
-     - global route, dropped
+     - global route judged, dropped
      - not measured
      - 30,717
      - not measured
      - not measured
      - not measured
      - 2 (M6)
-     - not routed
+     - not checked
      - not measured
      - not measured
      - ``unit_regions.rst``, ``design_review.rst`` F1
    * - frozen_pins
      - 2
-     - global route, dropped
+     - global route judged, dropped
      - not measured
      - 30,717
      - not measured
      - not measured
      - not measured
      - 1 (M6)
-     - not routed
+     - not checked
      - not measured
      - not measured
      - ``unit_regions.rst`` (9efb915 with the M6 reserve of 0.15)
+   * - record_1_1
+     - 2
+     - GDS, whole sign-off with --record (SIGNOFF PASS)
+     - 67,623
+     - 30,717
+     - +42.8
+     - 0.00
+     - +5.8 at FF
+     - 0
+     - 0
+     - 55.3%
+     - 9.7%
+     - ``excerpts/signoff_fcbb899.txt``, in ``release_1_1.rst``
