@@ -160,9 +160,9 @@ Each hand-off SDC is the block's own constraints of that mode, in ps and fF,
 with the register that the port budgets count from written out. It sources
 nothing and names no file of the build machine, so a top can read it as it
 stands. Note that OpenSTA, given the shift SDC, leaves the registers behind
-the block's clock gates unclocked (see below). The sign-off times them, and
-its worst hold in shift at FF is at one of them (+10.8 ps, where plain sta
-reads +11.1 ps elsewhere).
+the block's clock gates unclocked (see below). The sign-off times them. On
+the layout of release 1.1 the worst hold in shift at FF (+5.8 ps) lies on a
+register outside the gates, and plain sta reads the same figure.
 
 There is one Liberty view per corner, and it holds the arcs of both modes.
 The top's sign-off loads a block's Liberty by corner whatever the mode, so

@@ -265,3 +265,19 @@ Unchecked and open
   the sign-off nor the views now count, inside the block or at its ports.
 * ``views/port_timing.rst`` is a report with a commit label, not a view, and
   stays outside the sign-off's ``rebuilt`` check.
+
+On the layout of release 1.1
+============================
+
+The views were built again from the layout of release 1.1 (fcbb899, with
+the unit regions and the new hold repair), and ``make handoff`` on the
+record run's checkout passed every check::
+
+  handoff check: 0 failures
+  PASS port timing: 960 arcs, none more than 2 ps from the flat timing
+  PASS timing correlation: 8 figures within 2.0 ps
+  the hand-off checks fail on their bad cases
+
+The largest difference of any port group between the views and the flat
+timing is 0.5 ps, and ``in_*`` reads +0.3 ps of setup and -0.1 ps of hold
+at SS (``views/port_timing.rst``).

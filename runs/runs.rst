@@ -246,3 +246,16 @@ adjusted capacity, which detailed routing resolved with no violation.
      - 55.3%
      - 9.7%
      - ``excerpts/signoff_fcbb899.txt``, in ``release_1_1.rst``
+   * - release_1_1
+     - 2
+     - GDS, whole sign-off with --release (SIGNOFF PASS), hand-off
+     - 67,623
+     - 30,717
+     - +42.8
+     - 0.00
+     - +5.8 at FF
+     - 0
+     - 0
+     - 55.3%
+     - 9.7%
+     - ``release_1_1.rst`` (1b9ca2d, the layout of fcbb899 built again)
