@@ -18,6 +18,7 @@
     "rtl/req_bin_twiddle.v",
     "rtl/req_clock_gate.v",
     "rtl/req_cmul.v",
+    "rtl/req_domain_gate.v",
     "rtl/req_fft32.v",
     "rtl/req_fft_commutator.v",
     "rtl/req_fft_constant_stage.v",

@@ -183,3 +183,80 @@ these faults.
      - minor
      - Record corrected.
      - ``runs/unit_regions.rst``
+
+Clock gating
+============
+
+The clock-gating plan in the specification (its section on clocking) was read
+before the gated RTL was written, by a reader who had no part in it. The
+reader worked the first history beat after a long idle, aborts by a
+configuration beat and by an underrun, configuration and status requests at
+idle, an update while the main path is gated, the delay lines across an idle
+gap, resets of 16 cycles with the gates closed, shift mode, memory reads
+taken after the clock closes, both segment spacings, a swap after an idle gap
+and shadow writes while the bin stage and the tail are gated. All of these
+held. The faults below were shown and are fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Each memory clock pin hangs on its own ``ICGx1``. Into the 25 fF of a
+       memory clock pin alone it gives 144 ps and a 295 ps slew at SS, so
+       the memories would be clocked about 372 ps after the root, beyond the
+       350 ps limit, with about 120 ps of skew. The tree scripts looked for
+       memory pins on the root net and would have found none.
+     - serious
+     - Each memory gate is taken off the tree, placed beside its memory,
+       fed one level above the nearest leaf and followed by a ``BUFx12``
+       (``flow/cts.tcl``, ``flow/post_cts.tcl``).
+     - ``make check-clock-tree``; sign-off ``clocks``
+   * - G2
+     - A reference copy held open by forcing each gate's enable flop is not
+       ungated: ``write_valid`` is also the delay lines' write enable and the
+       swap flops also toggle ``active_set``, so the reference writes the
+       rings every cycle and copies the shadow bank at every edge.
+     - serious
+     - The bench holds gates open at the clock gate's enable pin, and leaves
+       the 32 active-bin gates as built, since their clock is the swap.
+     - ``make gating``
+   * - G3
+     - Built as a domain gate fed by the swap, the active-bin gates would
+       open a cycle after ``slot_select`` takes slot 0, and block 0 of each
+       new set would use the old H0, H16 and H32. A shadow gate opened a
+       cycle after the write, without its data delayed, loses every write.
+     - serious
+     - The four swap flops are the active-bin gates' enable flops, with no
+       further stage. The shadow write's valid, address and data are
+       registered together, and that valid flop drives the shadow gate.
+     - ``tail_moves``, ``underrun_update`` and every run that applies a set;
+       ``make gating`` (``gating_update``)
+   * - G4
+     - The status wake read as the reserved window of take history only. A
+       segment of 10 takes ended by an underrun leaves takes in the lower
+       bits, the gate closes, and the next segment's takes shift the stale
+       bits into the reserved window 60 cycles late, delaying a packet.
+     - minor
+     - The status unit wakes on any take still in its history.
+     - ``make gating`` (``gating_abort``)
+   * - G5
+     - A segment can stall in history with its window armed, and the capture
+       memory's clock would run for as long as it stalls.
+     - minor
+     - The capture gate opens from the window's first take, not from the
+       arming.
+     - ``make gating`` (every case checks each gate closed after 400 quiet
+       cycles)
+   * - G6
+     - The capture gate's hold counter had no reset, so its enable was
+       unknown in four-state simulation until the first capture window.
+       Seen in the gating bench's first run, not by the reader.
+     - minor
+     - The counter is reset.
+     - ``make gating``

@@ -394,13 +394,237 @@ Clocking and test
 =================
 
 ``clk`` is the only clock. It enters at the southwest corner. The tree must
-stay within 350 ps of insertion delay and 80 ps of skew, and the farthest
-sinks (the north-east delay lines and the north-edge memories) are about
-340 um of wire away, so the trunk runs on M5 and above with SLVT buffers, and
-each clock gate gets a balanced stage. The active bin bank is loaded through
-gated clocks, so the one-cycle swap drives about 30 gate enables from
-replicated swap flops instead of a thousand flop enables. Every gate enable
-includes the reset, so registers behind a gate take their reset values.
+stay within 350 ps of insertion delay and 80 ps of skew, to the flops and to
+the memories' clock pins, and the farthest sinks (the north-east delay lines
+and the north-edge memories) are about 340 um of wire away, so the trunk runs
+on M5 and above with SLVT buffers.
+
+Clock gating
+------------
+
+The engine idles between segments (about 224 of every 2,341 cycles at the
+system's spacing) and for whole segments when its tributary is down. Every
+unit that has nothing to do then has its clock stopped by a clock gate, and
+so does the clock pin of every memory. A gate is the kit's integrated clock
+gate (``ICGx1_ASAP7_75t_L``) behind the wrapper ``req_clock_gate``. Its
+enable ``ENA`` is driven by one flop and nothing else, and its test enable
+``SE`` is ``scan_en``. No clock passes through any other logic.
+
+Each domain gate sits in ``req_domain_gate``, which holds the enable flop
+``open`` and a hold counter on the free clock (``u_gate.open`` in the table
+below)::
+
+    open      <= rst_early | wake | (remaining != 0)
+    remaining <= (rst_early | wake) ? HOLD : remaining - (remaining != 0)
+
+``wake`` is the domain's look-ahead: it is high in cycle t when the domain's
+first registers take data at the end of cycle t + 1, so it is the next-state
+value of the domain's input valid, taken from the upstream unit. A wake in
+cycle t opens the gate for the edges at the ends of cycles t + 1 to
+t + 1 + HOLD. The gate therefore opens for exactly the edge that takes the
+first data, one cycle after the wake, and stays open HOLD edges after the
+last one, which is long enough for the domain's longest strobe pipeline to
+drain to zero. A domain whose gate is closed holds only data that no later
+output reads (every counter and commutator position restarts at the next
+block's first strobe), so stopping its clock changes no output.
+
+``rst_early`` is the first level of the reset distribution, one cycle ahead
+of the logic's reset, so every gate is open at every edge at which the
+logic's reset is high, and every register behind a gate takes its reset
+value whatever the gate was doing when the reset arrived.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Gate
+     - Registers behind it
+     - Wake (high the cycle before the first edge)
+     - HOLD
+   * - intake
+     - ``u_intake.u_gate``
+     - history window and 8-to-2 serializer
+     - a history beat or take offered, ``cap_valid``, pairs left
+     - 0
+   * - ``fwd_fft``
+     - ``u_fwd_fft.u_gate``
+     - the whole unit
+     - next ``pair_valid`` (``cap_valid`` or pairs left in the intake)
+     - 63
+   * - ``bin_stage``
+     - ``u_bin_stage.u_gate``
+     - the unit but the banks
+     - ``z_valid`` or the output start strobe of ``fwd_fft``
+     - 23
+   * - active bins
+     - ``u_bin_stage.u_bank.gen_gate[k].u_gate``
+     - active bin k (gate 0 also bin 32)
+     - the swap request or the early reset, taken by the four swap flops
+       ``swap_copy``, which are the enable flops themselves
+     - 0
+   * - shadow bins
+     - ``u_bin_stage.u_bank.u_shadow_gate``
+     - the shadow bank
+     - a shadow write, registered once on the free clock (``load_valid``,
+       which is the enable flop itself)
+     - 0
+   * - ``inv_fft``
+     - ``u_inv_fft.u_gate``
+     - the whole unit
+     - next ``v_valid`` (one stage ahead in the bin stage's valid pipe)
+     - 79
+   * - ``tail``
+     - ``u_tail.u_gate``
+     - the unit but its shadow taps and output flops
+     - next delay-line write, next early segment strobe, ``y_valid`` or the
+       output start strobe of ``inv_fft``
+     - 71
+   * - status
+     - ``u_status.u_gate``
+     - the whole unit
+     - a take, any take still in its 135-cycle history, an event of the next
+       cycle, a pending raising event, a packet being sent
+     - 3
+   * - adaptation
+     - ``u_adapt.u_clock_gate``
+     - the update datapath
+     - the next cycle's update step (the window's last error beat or a
+       running step that does not end)
+     - 0
+
+The intake's gate opens in the cycle after a beat is taken. Its HOLD of 0
+suffices because each of its registers is loaded from a flag set in the cycle
+before (the shifted history from ``beat`` one cycle after the port, the
+serializer from ``cap_valid`` and the pairs left). The forward transform's
+HOLD covers 52 edges from its last pair to the clearing of ``z_valid`` (35 to
+the output start and 17 for the block's output) and the 50 edges of its
+strobe chain (11 pad, 24 transform, 14 reorder, 1 start). The bin stage needs
+15 edges after its last input to clear its 14-stage valid pipe, and the
+inverse transform 64 after its last input (63 cycles of latency and the
+clearing of ``y_valid``). The tail's HOLD bridges the 63 cycles from the early
+segment strobe to the first ``y_valid``, during which it counts the lead to
+its first delay-line reads. The HOLD values keep at least 8 edges of margin
+over these counts.
+
+The memories have gates of their own in their wrappers, placed beside their
+clock pins. Their enable flops are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory clock
+     - Gate
+     - Enable flop
+     - Open for
+   * - delay line i, write clock
+     - ``u_tail.line[i].u_ram.u_write_gate``
+     - ``u_tail.write_valid``, which is also the write enable
+     - exactly the write edges
+   * - delay line i, read clock
+     - ``u_tail.line[i].u_ram.u_read_gate``
+     - ``u_tail.line[i].read_open``
+     - each read slot whose pointer enters a new word, and the prefetch slot,
+       of an enabled tap (a superset of the reads)
+   * - capture memory
+     - ``u_adapt.u_capture.u_gate``
+     - ``u_adapt.capture_open``
+     - a capture window from its first take to its last error word, and the
+       update's load step, and 3 edges after
+   * - working memories A and B
+     - ``u_adapt.u_work_a.u_gate``, ``u_adapt.u_work_b.u_gate``
+     - ``u_adapt.work_open``
+     - a running update
+   * - response memory
+     - ``u_adapt.u_response.u_gate``
+     - ``u_adapt.response_open``
+     - the initialization after reset and a running update
+
+The delay lines' write enable is a flop, so their write clock follows every
+write exactly, and their read clock is opened a cycle ahead from the read
+pointer and the read slots. The adaptation memories' access enables are
+decoded from the update step and its counters in the cycle of the access, too
+late for a registered enable, so those clocks run for the whole of their
+access window instead. A
+memory's read data is held in its output register after its clock closes, so
+the data of the last read is still there when the reader takes it a cycle
+later.
+
+Registers on the free clock
+---------------------------
+
+The registers that must see a port or a request in the cycle it arrives stay
+on the free clock, because no flop can know a cycle ahead that it will come:
+
+* the intake's beat parser, segment sequencer, take grid, ``in_ready``,
+  configuration and tag registers, the taken ``beat`` and the event flags;
+* the error port flops and the adaptation unit's window, which waits up to
+  4,095 cycles for the error beats;
+* the tail's shadow taps (written by the adaptation unit at any time) and the
+  output port flops (status beats can come at idle);
+* the reset synchronizer and distribution, the delay-line write stream
+  across the die, the enable flops and hold counters of the domain gates,
+  the swap flops and the shadow write stage of the bin bank, and the
+  adaptation memories' enable flops.
+
+The delay lines' enable flops (``write_valid`` and ``read_open``) are the
+exception: they sit in the tail's domain, and the tail's HOLD keeps its
+clock running until both are low.
+
+These are about 2,000 of the 15,600 flops.
+
+Reset and shift mode
+--------------------
+
+A reset opens every domain gate one cycle after ``rst_early`` rises and
+keeps it open until one cycle after the logic's reset falls, so the 16-cycle
+minimum is unchanged: a gated unit sees at least 14 edges with its reset
+high, against the 14-cycle bin stage it must clear. The memories need no
+reset, and the response memory's initialization opens its gate from the
+initialization step.
+
+While ``scan_en`` is high every gate passes the clock through its test
+enable, whatever its ``open`` flop holds, so every scan flop shifts. The
+enable flops and hold counters are on the chains like every other flop. At
+the capture edge (``scan_en`` low) each gate follows its own ``open`` flop,
+so captures are timed like functional cycles. Leaving shift mode needs no
+wake: the first functional cycle's gates follow whatever the chains left in
+``open``, and a reset afterwards opens them all.
+
+Wake-up seen at the ports
+-------------------------
+
+None. Gates open from look-ahead flags one cycle before the first data of
+their domain, so the latency (135 cycles), the segment time (2,117 cycles)
+and the adaptation latency are unchanged, cycle for cycle, and ``in_ready``
+is the same registered pattern. A top that holds an engine idle for any
+length of time sees the same first output as one that never idled.
+
+Verification of the gating
+--------------------------
+
+The bench ``tests/gating`` instantiates the engine twice with the same
+stimulus, once as built and once with every gate held open, and requires
+every output to be equal in every cycle. A gate is held open by forcing the
+enable pin of its clock gate, never a flop, because the write enable of the
+delay lines and the swap flops also act on the logic. The 32 active-bin gates
+are left as they are, since their clock is the swap itself. It
+also compares the outputs with the reference model's, and it asserts that
+
+* every domain gate and every memory gate is closed after 400 cycles in
+  which no beat was taken, no error beat is due and no update runs;
+* a memory's clock pin rises at every edge at which its enable is high;
+* every strobe and valid of a domain is zero in each cycle in which its gate
+  is closed.
+
+Its cases are: the first history beat after a long idle; a segment aborted
+by a configuration beat; a configuration beat and a status request at idle;
+error beats and an update running while the main path is gated; the delay
+lines' history across an idle gap; resets of 16 cycles with every gate
+closed; entering and leaving shift mode with the gates closed; and a memory
+read whose data is taken on the cycle after its clock closes.
+
+Scan
+----
 
 Scan is full, in 8 chains of about equal length, stitched by location after
 global placement, with ``scan_en`` on its own buffer tree. The kit's scan

@@ -10,6 +10,7 @@ module req_adapt #(
 ) (
   input  wire                 clk,
   input  wire                 rst,
+  input  wire                 rst_early,
   input  wire                 test_enable,
   input  wire                 seg_start,
   input  wire                 cap_valid,
@@ -33,6 +34,7 @@ module req_adapt #(
   output reg  [2:0]           tail_shadow_slot,
   output reg  [9:0]           tail_shadow_delay,
   output reg  [11:0]          tail_shadow_weight,
+  output wire                 status_soon,
   output reg                  event_update,
   output wire                 event_skipped,
   output wire                 event_discarded
@@ -164,17 +166,22 @@ module req_adapt #(
 
   // Datapath clock
   // It runs from the first step of an update to the end of the write-back,
-  // and in reset, so that the gated control registers are reset too.
+  // and in reset, so that the gated control registers are reset too. Its
+  // enable flop takes the next cycle's step.
+  wire running_next = ~rst & (step_end ? (step_next != STEP_IDLE && step_next != STEP_INIT) : running);
   wire gated_clk;
 
-  req_clock_gate u_clock_gate (
+  req_domain_gate #(.HOLD(0)) u_clock_gate (
     .clk        (clk),
-    .enable     (rst | running),
+    .rst_early  (rst_early),
+    .wake       (running_next),
     .test_enable(test_enable),
     .gated_clk  (gated_clk)
   );
 
   // window
+  wire         window_started;
+  wire         error_soon;
   wire         capture_write;
   wire [7:0]   capture_write_address;
   wire [127:0] capture_write_data;
@@ -194,6 +201,8 @@ module req_adapt #(
     .cfg_offset     (cfg_offset),
     .engine_busy    (step != STEP_IDLE),
     .update_start   (update_start),
+    .window_started   (window_started),
+    .error_soon     (error_soon),
     .event_skipped  (event_skipped),
     .event_discarded(event_discarded),
     .capture_write  (capture_write),
@@ -221,8 +230,37 @@ module req_adapt #(
   reg  [63:0]  response_write_data;
   wire [63:0]  response_read_data;
 
+  // Memory clock enables
+  // The access enables below are decoded in the cycle of the access, so each
+  // memory's clock runs for its access window instead: the capture memory
+  // from a window's first take and during the load step, with three edges
+  // more for the window's last writes, the working memories while an update runs,
+  // and the response memory also during its initialization.
+  wire       capture_wake = window_started | update_start | (step == STEP_LOAD);
+  reg  [1:0] capture_hold;
+  reg        capture_open;
+  reg        work_open;
+  reg        response_open;
+
+  always @(posedge clk) begin
+    if (rst)
+      capture_hold <= 2'd0;
+    else if (capture_wake)
+      capture_hold <= 2'd3;
+    else if (capture_hold != 2'd0)
+      capture_hold <= capture_hold - 2'd1;
+  end
+
+  always @(posedge clk) begin
+    capture_open <= capture_wake | (capture_hold != 2'd0);
+    work_open <= running_next;
+    response_open <= rst | (step == STEP_INIT) | running_next;
+  end
+
   req_ram_256x128 u_capture (
     .clk       (clk),
+    .test_enable(test_enable),
+    .clock_open (capture_open),
     .enable    (capture_enable),
     .write     (capture_write),
     .address   (capture_address),
@@ -232,6 +270,8 @@ module req_adapt #(
 
   req_ram_256x128 u_work_a (
     .clk       (clk),
+    .test_enable(test_enable),
+    .clock_open (work_open),
     .enable    (work_a_enable),
     .write     (work_a_write),
     .address   (work_a_address),
@@ -241,6 +281,8 @@ module req_adapt #(
 
   req_ram_256x128 u_work_b (
     .clk       (clk),
+    .test_enable(test_enable),
+    .clock_open (work_open),
     .enable    (work_b_enable),
     .write     (work_b_write),
     .address   (work_b_address),
@@ -250,6 +292,8 @@ module req_adapt #(
 
   req_ram_256x64 u_response (
     .clk       (clk),
+    .test_enable(test_enable),
+    .clock_open (response_open),
     .enable    (response_enable),
     .write     (response_write),
     .address   (response_address),
@@ -388,6 +432,10 @@ module req_adapt #(
     .bin_data      (bin_shadow_data),
     .bin_last      (bins_last)
   );
+
+  // Look-ahead of the status events: the update event of the next cycle and
+  // the window's error check
+  assign status_soon = (bin_shadow_write & bins_last) | error_soon;
 
   // set completion
   always @(posedge clk) begin

@@ -19,6 +19,8 @@ module req_adapt_window (
   input  wire [11:0]  cfg_offset,
   input  wire         engine_busy,
   output wire         update_start,
+  output wire         window_started,
+  output wire         error_soon,
   output wire         event_skipped,
   output wire         event_discarded,
   output wire         capture_write,
@@ -72,6 +74,8 @@ module req_adapt_window (
   wire error_begin = waiting & (delay_count == 13'd1);
 
   assign event_discarded = abort_discard | error_discard;
+  assign window_started = armed & started;
+  assign error_soon = expecting | error_begin;
   assign update_start = error_take & (error_index == 9'd511);
 
   always @(posedge clk) begin

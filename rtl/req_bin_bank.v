@@ -1,11 +1,14 @@
 // Coefficient banks of the bin multipliers. The adaptation unit writes the
-// shadow bank one bin at a time, and a swap copies the whole shadow bank into
-// the active bank at a single edge through 32 clock gates. The two lanes'
+// shadow bank one bin at a time, a cycle late through a register stage that
+// drives the shadow bank's clock gate, and a swap copies the whole shadow bank
+// into the active bank at a single edge through 32 clock gates. The two lanes'
 // coefficient registers read the active bank through a one-hot slot select
-// that restarts on every block's first slot.
+// that restarts on every block's first slot, on the bin stage's own clock.
 module req_bin_bank (
   input  wire        clk,
+  input  wire        unit_clk,
   input  wire        rst,
+  input  wire        rst_early,
   input  wire        test_enable,
   input  wire        shadow_write,
   input  wire [5:0]  shadow_address,
@@ -23,6 +26,37 @@ module req_bin_bank (
   genvar g;
   genvar n;
 
+  // shadow write stage
+  // The write lands a cycle late, which no reader sees: the bank is copied
+  // no earlier than a segment's first block, over 100 cycles after the set's
+  // last write.
+  reg        load_valid;
+  reg [5:0]  load_address;
+  reg [27:0] load_data;
+
+  always @(posedge clk) begin
+    if (rst)
+      load_valid <= 1'b0;
+    else
+      load_valid <= shadow_write;
+  end
+
+  always @(posedge clk) begin
+    if (shadow_write) begin
+      load_address <= shadow_address;
+      load_data <= shadow_data;
+    end
+  end
+
+  wire shadow_clk;
+
+  req_clock_gate u_shadow_gate (
+    .clk        (clk),
+    .enable     (load_valid),
+    .test_enable(test_enable),
+    .gated_clk  (shadow_clk)
+  );
+
   // shadow bank
   wire [BINS*14-1:0] shadow_re;
   wire [31*14-1:0]   shadow_im;
@@ -32,9 +66,9 @@ module req_bin_bank (
       localparam [5:0] ADDRESS = b;
       reg [13:0] re;
 
-      always @(posedge clk) begin
-        if (shadow_write && shadow_address == ADDRESS)
-          re <= shadow_data[13:0];
+      always @(posedge shadow_clk) begin
+        if (load_address == ADDRESS)
+          re <= load_data[13:0];
       end
 
       assign shadow_re[b*14 +: 14] = re;
@@ -42,9 +76,9 @@ module req_bin_bank (
       if (b > 0 && b < BINS - 1) begin : gen_complex
         reg [13:0] im;
 
-        always @(posedge clk) begin
-          if (shadow_write && shadow_address == ADDRESS)
-            im <= shadow_data[27:14];
+        always @(posedge shadow_clk) begin
+          if (load_address == ADDRESS)
+            im <= load_data[27:14];
         end
 
         assign shadow_im[(b-1)*14 +: 14] = im;
@@ -54,14 +88,12 @@ module req_bin_bank (
 
   // swap flops
   // Four copies each drive eight gate enables, placed next to the bank. They
-  // are equal by design and must not be merged by synthesis.
+  // are equal by design and must not be merged by synthesis. They take the
+  // early reset, so that the gates are open at every edge of the reset.
   (* keep = "true" *) reg [3:0] swap_copy;
 
   always @(posedge clk) begin
-    if (rst)
-      swap_copy <= 4'd0;
-    else
-      swap_copy <= {4{swap}};
+    swap_copy <= {4{rst_early | (swap & ~rst)}};
   end
 
   always @(posedge clk) begin
@@ -72,15 +104,14 @@ module req_bin_bank (
   end
 
   // clock gates
-  // Gate 0 serves the two real bins 0 and 32, gate k serves bin k. The reset
-  // opens every gate so that the active bank resets to 1.0 through it.
+  // Gate 0 serves the two real bins 0 and 32, gate k serves bin k.
   wire [31:0] gated_clk;
 
   generate
     for (g = 0; g < 32; g = g + 1) begin : gen_gate
       req_clock_gate u_gate (
         .clk        (clk),
-        .enable     (swap_copy[g / 8] | rst),
+        .enable     (swap_copy[g / 8]),
         .test_enable(test_enable),
         .gated_clk  (gated_clk[g])
       );
@@ -126,7 +157,7 @@ module req_bin_bank (
   // lane 1. Slot k takes H[k] and H[32-k].
   reg [15:0] slot_select;
 
-  always @(posedge clk) begin
+  always @(posedge unit_clk) begin
     slot_select <= first ? 16'd1 : {slot_select[14:0], slot_select[15]};
   end
 
@@ -158,7 +189,7 @@ module req_bin_bank (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge unit_clk) begin
     coefficient0 <= chosen0;
     coefficient1 <= chosen1;
   end

@@ -10,7 +10,9 @@ module req_bin_stage #(
 ) (
   input  wire                 clk,
   input  wire                 rst,
+  input  wire                 rst_early,
   input  wire                 test_enable,
+  input  wire                 wake,
   input  wire                 z_valid,
   input  wire                 z_first,
   input  wire                 z_seg,
@@ -19,6 +21,8 @@ module req_bin_stage #(
   input  wire                 z_tag_set,
   input  wire [TAIL_TAPS-1:0] z_tag_enables,
   input  wire [1:0]           z_tag_seq,
+  output wire                 v_soon,
+  output wire                 v_seg_soon,
   output wire                 v_valid,
   output wire                 v_first,
   output wire                 v_seg,
@@ -33,11 +37,24 @@ module req_bin_stage #(
   output wire                 active_set
 );
 
+  // Unit clock
+  // The banks keep their own gates on the free clock. The hold covers the
+  // 15 edges that clear the valid pipe after the last input, with margin.
+  wire unit_clk;
+
+  req_domain_gate #(.HOLD(23)) u_gate (
+    .clk        (clk),
+    .rst_early  (rst_early),
+    .wake       (wake),
+    .test_enable(test_enable),
+    .gated_clk  (unit_clk)
+  );
+
   // input registers
   reg [31:0] lane0;
   reg [31:0] lane1;
 
-  always @(posedge clk) begin
+  always @(posedge unit_clk) begin
     lane0 <= z_lane0;
     lane1 <= z_lane1;
   end
@@ -48,7 +65,7 @@ module req_bin_stage #(
   reg [13:0] first_pipe;
   reg [13:0] seg_pipe;
 
-  always @(posedge clk) begin
+  always @(posedge unit_clk) begin
     if (rst) begin
       valid_pipe <= 14'd0;
       first_pipe <= 14'd0;
@@ -60,6 +77,8 @@ module req_bin_stage #(
     end
   end
 
+  assign v_soon = valid_pipe[12];
+  assign v_seg_soon = seg_pipe[12];
   assign v_valid = valid_pipe[13];
   assign v_first = first_pipe[13];
   assign v_seg = seg_pipe[13];
@@ -67,7 +86,7 @@ module req_bin_stage #(
   // segment tag
   // The tag is taken from the input as the segment strobe reaches the output.
   // The upstream holds it until its next segment strobe, at least a block later.
-  always @(posedge clk) begin
+  always @(posedge unit_clk) begin
     if (rst) begin
       v_tag_set <= 1'b0;
       v_tag_enables <= {TAIL_TAPS{1'b0}};
@@ -84,7 +103,7 @@ module req_bin_stage #(
   // previous block's last slot has taken its coefficients and slot 0 is next.
   reg [2:0] swap_pipe;
 
-  always @(posedge clk) begin
+  always @(posedge unit_clk) begin
     if (rst)
       swap_pipe <= 3'd0;
     else
@@ -96,7 +115,7 @@ module req_bin_stage #(
   wire [27:0] bin1;
 
   req_bin_split u_split (
-    .clk  (clk),
+    .clk  (unit_clk),
     .first(first_pipe[0]),
     .lane0(lane0),
     .lane1(lane1),
@@ -110,7 +129,9 @@ module req_bin_stage #(
 
   req_bin_bank u_bank (
     .clk           (clk),
+    .unit_clk      (unit_clk),
     .rst           (rst),
+    .rst_early     (rst_early),
     .test_enable   (test_enable),
     .shadow_write  (shadow_write),
     .shadow_address(shadow_address),
@@ -127,7 +148,7 @@ module req_bin_stage #(
   wire [31:0] product1;
 
   req_bin_multiply u_multiply0 (
-    .clk        (clk),
+    .clk        (unit_clk),
     .bin        (bin0),
     .coefficient(coefficient0),
     .pair_mode  (first_pipe[5]),
@@ -135,7 +156,7 @@ module req_bin_stage #(
   );
 
   req_bin_multiply u_multiply1 (
-    .clk        (clk),
+    .clk        (unit_clk),
     .bin        (bin1),
     .coefficient(coefficient1),
     .pair_mode  (1'b0),
@@ -144,7 +165,7 @@ module req_bin_stage #(
 
   // merge
   req_bin_merge u_merge (
-    .clk      (clk),
+    .clk      (unit_clk),
     .first    (first_pipe[8]),
     .lane0    (product0),
     .lane1    (product1),

@@ -27,6 +27,15 @@ module req_engine #(
   wire rst_early;
   wire rst_logic;
 
+  // gate wakes
+  wire                 pair_soon;
+  wire                 intake_status_soon;
+  wire                 adapt_status_soon;
+  wire                 z_soon;
+  wire                 v_soon;
+  wire                 v_seg_soon;
+  wire                 y_soon;
+
   // intake to forward transform
   wire                 pair_valid;
   wire                 pair_first;
@@ -122,11 +131,14 @@ module req_engine #(
     .clk           (clk),
     .rst           (rst_logic),
     .rst_early     (rst_early),
+    .test_enable   (scan_en),
     .in_valid      (in_valid),
     .in_kind       (in_kind),
     .in_data       (in_data),
     .in_ready      (in_ready),
     .set_number    (set_number),
+    .pair_soon     (pair_soon),
+    .status_soon   (intake_status_soon),
     .pair_valid    (pair_valid),
     .pair_first    (pair_first),
     .pair_seg      (pair_seg),
@@ -162,6 +174,9 @@ module req_engine #(
   ) u_fwd_fft (
     .clk          (clk),
     .rst          (rst_logic),
+    .rst_early    (rst_early),
+    .test_enable  (scan_en),
+    .wake         (pair_soon),
     .pair_valid   (pair_valid),
     .pair_first   (pair_first),
     .pair_seg     (pair_seg),
@@ -177,7 +192,8 @@ module req_engine #(
     .z_lane1      (z_lane1),
     .z_tag_set    (z_tag_set),
     .z_tag_enables(z_tag_enables),
-    .z_tag_seq    (z_tag_seq)
+    .z_tag_seq    (z_tag_seq),
+    .z_soon       (z_soon)
   );
 
   req_bin_stage #(
@@ -185,7 +201,11 @@ module req_engine #(
   ) u_bin_stage (
     .clk           (clk),
     .rst           (rst_logic),
+    .rst_early     (rst_early),
     .test_enable   (scan_en),
+    .wake          (z_soon),
+    .v_soon        (v_soon),
+    .v_seg_soon    (v_seg_soon),
     .z_valid       (z_valid),
     .z_first       (z_first),
     .z_seg         (z_seg),
@@ -213,6 +233,10 @@ module req_engine #(
   ) u_inv_fft (
     .clk          (clk),
     .rst          (rst_logic),
+    .rst_early    (rst_early),
+    .test_enable  (scan_en),
+    .wake         (v_soon),
+    .y_soon       (y_soon),
     .v_valid      (v_valid),
     .v_first      (v_first),
     .v_seg        (v_seg),
@@ -262,6 +286,9 @@ module req_engine #(
     .clk              (clk),
     .rst              (rst_logic),
     .rst_early        (rst_early),
+    .test_enable      (scan_en),
+    .wake             (line_valid[0] | v_seg_soon | y_soon),
+    .y_soon           (y_soon),
     .y_valid          (y_valid),
     .y_first          (y_first),
     .y_seg            (y_seg),
@@ -312,6 +339,7 @@ module req_engine #(
   ) u_adapt (
     .clk               (clk),
     .rst               (rst_logic),
+    .rst_early         (rst_early),
     .test_enable       (scan_en),
     .seg_start         (seg_start),
     .cap_valid         (cap_valid),
@@ -335,6 +363,7 @@ module req_engine #(
     .tail_shadow_slot  (tail_shadow_slot),
     .tail_shadow_delay (tail_shadow_delay),
     .tail_shadow_weight(tail_shadow_weight),
+    .status_soon       (adapt_status_soon),
     .event_update      (event_update),
     .event_skipped     (event_skipped),
     .event_discarded   (event_discarded)
@@ -343,6 +372,9 @@ module req_engine #(
   req_status u_status (
     .clk            (clk),
     .rst            (rst_logic),
+    .rst_early      (rst_early),
+    .test_enable    (scan_en),
+    .wake           (intake_status_soon | adapt_status_soon),
     .event_update   (event_update),
     .event_skipped  (event_skipped),
     .event_discarded(event_discarded),

@@ -9,6 +9,9 @@ module req_fwd_fft #(
 ) (
   input  wire                 clk,
   input  wire                 rst,
+  input  wire                 rst_early,
+  input  wire                 test_enable,
+  input  wire                 wake,
 
   input  wire                 pair_valid,
   input  wire                 pair_first,
@@ -19,6 +22,7 @@ module req_fwd_fft #(
   input  wire [TAIL_TAPS-1:0] tag_enables,
   input  wire [1:0]           tag_seq,
 
+  output wire                 z_soon,
   output reg                  z_valid,
   output reg                  z_first,
   output reg                  z_seg,
@@ -28,6 +32,19 @@ module req_fwd_fft #(
   output reg  [TAIL_TAPS-1:0] z_tag_enables,
   output reg  [1:0]           z_tag_seq
 );
+
+  // Unit clock
+  // The hold covers 52 edges from the last pair to the clearing of z_valid
+  // and the 50 edges of the block strobe chain, with margin.
+  wire unit_clk;
+
+  req_domain_gate #(.HOLD(63)) u_gate (
+    .clk        (clk),
+    .rst_early  (rst_early),
+    .wake       (wake),
+    .test_enable(test_enable),
+    .gated_clk  (unit_clk)
+  );
 
   // padding to the fixed latency, and cycles from a block's last pair to
   // its first output slot
@@ -43,7 +60,7 @@ module req_fwd_fft #(
 
   integer i;
 
-  always @(posedge clk) begin
+  always @(posedge unit_clk) begin
     chain[0] <= pair_data;
     for (i = 1; i <= PAD + 16; i = i + 1) begin
       if (pair_valid && pair_seg && i <= 16)
@@ -56,7 +73,7 @@ module req_fwd_fft #(
   wire [15:0] new_pair = chain[PAD] ^ {16{PAD % 2 == 1}};
   wire [15:0] old_pair = chain[PAD+16] ^ {16{PAD % 2 == 1}};
 
-  always @(posedge clk) begin
+  always @(posedge unit_clk) begin
     if (rst)
       pair_start <= 1'b0;
     else
@@ -65,7 +82,7 @@ module req_fwd_fft #(
 
   reg [PAD-1:0] pad_strobe;
 
-  always @(posedge clk) begin
+  always @(posedge unit_clk) begin
     if (rst)
       pad_strobe <= {PAD{1'b0}};
     else
@@ -79,7 +96,7 @@ module req_fwd_fft #(
   wire [31:0] transform_lane1;
 
   req_fft32 #(.INVERSE(0), .INPUT_WIDTH(8), .INPUT_SHIFT(3)) transform (
-    .clk      (clk),
+    .clk      (unit_clk),
     .rst      (rst),
     .in_first (pad_strobe[PAD-1]),
     .in_lane0 (old_pair),
@@ -93,7 +110,7 @@ module req_fwd_fft #(
   // natural order, and a delay matches the lane 1 network.
   reg [13:0] network_strobe;
 
-  always @(posedge clk) begin
+  always @(posedge unit_clk) begin
     if (rst)
       network_strobe <= 14'd0;
     else
@@ -104,7 +121,7 @@ module req_fwd_fft #(
   wire [31:0] lane0_ordered;
 
   req_fft_exchange #(.LENGTH(7), .ONES(4'b1000), .ZEROS(4'b0001)) lane0_outer (
-    .clk     (clk),
+    .clk     (unit_clk),
     .rst     (rst),
     .first   (transform_first),
     .data_in (transform_lane0),
@@ -112,7 +129,7 @@ module req_fwd_fft #(
   );
 
   req_fft_exchange #(.LENGTH(2), .ONES(4'b0100), .ZEROS(4'b0010)) lane0_inner (
-    .clk     (clk),
+    .clk     (unit_clk),
     .rst     (rst),
     .first   (network_strobe[6]),
     .data_in (lane0_partial),
@@ -120,7 +137,7 @@ module req_fwd_fft #(
   );
 
   req_fft_delay #(.WIDTH(32), .DEPTH(6)) lane0_align (
-    .clk     (clk),
+    .clk     (unit_clk),
     .data_in (lane0_ordered),
     .data_out(z_lane0)
   );
@@ -133,13 +150,13 @@ module req_fwd_fft #(
   wire [31:0] lane1_partial;
   wire [31:0] lane1_ordered;
 
-  always @(posedge clk) begin
+  always @(posedge unit_clk) begin
     if (transform_first)
       nyquist <= transform_lane1;
   end
 
   req_fft_exchange #(.LENGTH(9), .ONES(4'b1001), .ZEROS(4'b0000)) lane1_outer (
-    .clk     (clk),
+    .clk     (unit_clk),
     .rst     (rst),
     .first   (transform_first),
     .data_in (transform_lane1),
@@ -147,14 +164,14 @@ module req_fwd_fft #(
   );
 
   req_fft_exchange #(.LENGTH(6), .ONES(4'b0110), .ZEROS(4'b0000)) lane1_inner (
-    .clk     (clk),
+    .clk     (unit_clk),
     .rst     (rst),
     .first   (network_strobe[8]),
     .data_in (lane1_partial),
     .data_out(lane1_ordered)
   );
 
-  always @(posedge clk) begin
+  always @(posedge unit_clk) begin
     if (network_strobe[13])
       z_lane1 <= nyquist;
     else
@@ -167,7 +184,7 @@ module req_fwd_fft #(
   reg       block_seg;
   wire      complete = pair_valid && input_active && !pair_first && (input_count == 4'd15);
 
-  always @(posedge clk) begin
+  always @(posedge unit_clk) begin
     if (rst) begin
       input_count <= 4'd0;
       input_active <= 1'b0;
@@ -187,7 +204,7 @@ module req_fwd_fft #(
   reg [COMPLETE_DELAY-1:0] complete_pipe;
   wire                     start_output = complete_pipe[COMPLETE_DELAY-1];
 
-  always @(posedge clk) begin
+  always @(posedge unit_clk) begin
     if (rst)
       complete_pipe <= {COMPLETE_DELAY{1'b0}};
     else
@@ -198,7 +215,7 @@ module req_fwd_fft #(
   // segments are further apart than the latency.
   reg seg_due;
 
-  always @(posedge clk) begin
+  always @(posedge unit_clk) begin
     if (rst)
       seg_due <= 1'b0;
     else if (complete && block_seg)
@@ -210,7 +227,7 @@ module req_fwd_fft #(
   // output strobes
   reg [3:0] output_count;
 
-  always @(posedge clk) begin
+  always @(posedge unit_clk) begin
     if (rst) begin
       z_valid <= 1'b0;
       z_first <= 1'b0;
@@ -229,12 +246,14 @@ module req_fwd_fft #(
     end
   end
 
+  assign z_soon = start_output | z_valid;
+
   // segment tag
   reg                 hold_set;
   reg [TAIL_TAPS-1:0] hold_enables;
   reg [1:0]           hold_seq;
 
-  always @(posedge clk) begin
+  always @(posedge unit_clk) begin
     if (rst) begin
       hold_set <= 1'b0;
       hold_enables <= {TAIL_TAPS{1'b0}};

@@ -10,6 +10,7 @@ module req_intake #(
   input  wire                 clk,
   input  wire                 rst,
   input  wire                 rst_early,
+  input  wire                 test_enable,
 
   input  wire                 in_valid,
   input  wire [1:0]           in_kind,
@@ -18,6 +19,8 @@ module req_intake #(
 
   input  wire                 set_number,
 
+  output wire                 pair_soon,
+  output wire                 status_soon,
   output reg                  pair_valid,
   output reg                  pair_first,
   output reg                  pair_seg,
@@ -106,6 +109,21 @@ module req_intake #(
 
   wire [7:0]  config_address = in_data[63:56];
   wire [11:0] config_value   = in_data[11:0];
+
+  // Clock of the history window and the serializer
+  // A beat taken at the port sets the flags that load them a cycle later.
+  wire unit_clk;
+
+  req_domain_gate #(.HOLD(0)) u_gate (
+    .clk        (clk),
+    .rst_early  (rst_early),
+    .wake       (history_beat | take | cap_valid | (pairs_left != 2'd0)),
+    .test_enable(test_enable),
+    .gated_clk  (unit_clk)
+  );
+
+  assign pair_soon = cap_valid | (pairs_left != 2'd0);
+  assign status_soon = offered | underrun;
 
   // segment sequence
   always @(*) begin
@@ -202,11 +220,24 @@ module req_intake #(
   assign dl_set = tag_set;
   assign dl_seq = tag_seq;
 
-  // Shifted straight from the port so that the window is complete in the
-  // cycle after the last history beat.
+  // History window
+  // It shifts in the taken beat one cycle after the port, from a flag, so
+  // that its clock can be gated. It is complete two cycles after the last
+  // history beat, a cycle before the forward transform loads it with the
+  // segment's first pair.
+  reg hist_shift;
+
   always @(posedge clk) begin
-    if (history_beat) begin
-      hist_words <= {in_data, hist_words[255:64]};
+    if (rst) begin
+      hist_shift <= 1'b0;
+    end else begin
+      hist_shift <= history_beat;
+    end
+  end
+
+  always @(posedge unit_clk) begin
+    if (hist_shift) begin
+      hist_words <= {beat, hist_words[255:64]};
     end
   end
 
@@ -251,7 +282,7 @@ module req_intake #(
   assign take_pulse = cap_valid;
 
   // eight to two serializer
-  always @(posedge clk) begin
+  always @(posedge unit_clk) begin
     if (rst) begin
       pair_valid <= 1'b0;
       pair_first <= 1'b0;
@@ -269,7 +300,7 @@ module req_intake #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge unit_clk) begin
     if (cap_valid) begin
       pair_data <= beat[15:0];
       pairs_waiting <= beat[63:16];

@@ -8,6 +8,9 @@ module req_inv_fft #(
 ) (
   input  wire                 clk,
   input  wire                 rst,
+  input  wire                 rst_early,
+  input  wire                 test_enable,
+  input  wire                 wake,
 
   input  wire                 v_valid,
   input  wire                 v_first,
@@ -18,6 +21,7 @@ module req_inv_fft #(
   input  wire [TAIL_TAPS-1:0] v_tag_enables,
   input  wire [1:0]           v_tag_seq,
 
+  output wire                 y_soon,
   output reg                  y_valid,
   output reg                  y_first,
   output reg                  y_seg,
@@ -26,6 +30,19 @@ module req_inv_fft #(
   output reg  [TAIL_TAPS-1:0] y_tag_enables,
   output reg  [1:0]           y_tag_seq
 );
+
+  // Unit clock
+  // The hold covers the 64 edges from the last input to the clearing of
+  // y_valid, with margin.
+  wire unit_clk;
+
+  req_domain_gate #(.HOLD(79)) u_gate (
+    .clk        (clk),
+    .rst_early  (rst_early),
+    .wake       (wake),
+    .test_enable(test_enable),
+    .gated_clk  (unit_clk)
+  );
 
   // Output pad to the fixed latency, on the narrowest bus
   localparam PAD = 15;
@@ -36,12 +53,12 @@ module req_inv_fft #(
   reg [31:0] lane1;
   reg        slot_start;
 
-  always @(posedge clk) begin
+  always @(posedge unit_clk) begin
     lane0 <= v_lane0;
     lane1 <= v_lane1;
   end
 
-  always @(posedge clk) begin
+  always @(posedge unit_clk) begin
     if (rst)
       slot_start <= 1'b0;
     else
@@ -50,7 +67,7 @@ module req_inv_fft #(
 
   reg [13:0] input_strobe;
 
-  always @(posedge clk) begin
+  always @(posedge unit_clk) begin
     if (rst)
       input_strobe <= 14'd0;
     else
@@ -65,13 +82,13 @@ module req_inv_fft #(
   wire [31:0] reversed2;
   wire [31:0] reversed1;
 
-  always @(posedge clk) begin
+  always @(posedge unit_clk) begin
     if (slot_start)
       middle <= lane1;
   end
 
   req_fft_exchange #(.LENGTH(8), .ONES(4'b1000), .ZEROS(4'b0000)) reverse8 (
-    .clk     (clk),
+    .clk     (unit_clk),
     .rst     (rst),
     .first   (slot_start),
     .data_in (lane1),
@@ -79,7 +96,7 @@ module req_inv_fft #(
   );
 
   req_fft_exchange #(.LENGTH(4), .ONES(4'b0100), .ZEROS(4'b0000)) reverse4 (
-    .clk     (clk),
+    .clk     (unit_clk),
     .rst     (rst),
     .first   (input_strobe[7]),
     .data_in (reversed8),
@@ -87,7 +104,7 @@ module req_inv_fft #(
   );
 
   req_fft_exchange #(.LENGTH(2), .ONES(4'b0010), .ZEROS(4'b0000)) reverse2 (
-    .clk     (clk),
+    .clk     (unit_clk),
     .rst     (rst),
     .first   (input_strobe[11]),
     .data_in (reversed4),
@@ -95,7 +112,7 @@ module req_inv_fft #(
   );
 
   req_fft_exchange #(.LENGTH(1), .ONES(4'b0001), .ZEROS(4'b0000)) reverse1 (
-    .clk     (clk),
+    .clk     (unit_clk),
     .rst     (rst),
     .first   (input_strobe[13]),
     .data_in (reversed2),
@@ -106,7 +123,7 @@ module req_inv_fft #(
   wire [31:0] lane0_delayed;
 
   req_fft_delay #(.WIDTH(32), .DEPTH(14)) lane0_align (
-    .clk     (clk),
+    .clk     (unit_clk),
     .data_in (lane0),
     .data_out(lane0_delayed)
   );
@@ -118,7 +135,7 @@ module req_inv_fft #(
   // Lane 0 carries outputs 0 to 15, which overlap-save discards.
   // verilator lint_off PINCONNECTEMPTY
   req_fft32 #(.INVERSE(1), .INPUT_WIDTH(16)) transform (
-    .clk      (clk),
+    .clk      (unit_clk),
     .rst      (rst),
     .in_first (input_strobe[13]),
     .in_lane0 (lane0_delayed),
@@ -132,7 +149,7 @@ module req_inv_fft #(
   // bit-reversed to natural order
   reg [6:0] output_strobe;
 
-  always @(posedge clk) begin
+  always @(posedge unit_clk) begin
     if (rst)
       output_strobe <= 7'd0;
     else
@@ -143,7 +160,7 @@ module req_inv_fft #(
   wire [31:0] output_ordered;
 
   req_fft_exchange #(.LENGTH(7), .ONES(4'b1000), .ZEROS(4'b0001)) output_outer (
-    .clk     (clk),
+    .clk     (unit_clk),
     .rst     (rst),
     .first   (transform_first),
     .data_in (transform_lane1),
@@ -151,7 +168,7 @@ module req_inv_fft #(
   );
 
   req_fft_exchange #(.LENGTH(2), .ONES(4'b0100), .ZEROS(4'b0010)) output_inner (
-    .clk     (clk),
+    .clk     (unit_clk),
     .rst     (rst),
     .first   (output_strobe[6]),
     .data_in (output_partial),
@@ -159,7 +176,7 @@ module req_inv_fft #(
   );
 
   req_fft_delay #(.WIDTH(32), .DEPTH(PAD)) output_pad (
-    .clk     (clk),
+    .clk     (unit_clk),
     .data_in (output_ordered),
     .data_out(y_pair)
   );
@@ -170,7 +187,7 @@ module req_inv_fft #(
   reg       block_seg;
   wire      complete = v_valid && input_active && !v_first && (input_count == 4'd15);
 
-  always @(posedge clk) begin
+  always @(posedge unit_clk) begin
     if (rst) begin
       input_count <= 4'd0;
       input_active <= 1'b0;
@@ -190,7 +207,7 @@ module req_inv_fft #(
   reg [COMPLETE_DELAY-1:0] complete_pipe;
   wire                     start_output = complete_pipe[COMPLETE_DELAY-1];
 
-  always @(posedge clk) begin
+  always @(posedge unit_clk) begin
     if (rst)
       complete_pipe <= {COMPLETE_DELAY{1'b0}};
     else
@@ -201,7 +218,7 @@ module req_inv_fft #(
   // segments are further apart than the latency.
   reg seg_due;
 
-  always @(posedge clk) begin
+  always @(posedge unit_clk) begin
     if (rst)
       seg_due <= 1'b0;
     else if (complete && block_seg)
@@ -213,7 +230,7 @@ module req_inv_fft #(
   // output strobes
   reg [3:0] output_count;
 
-  always @(posedge clk) begin
+  always @(posedge unit_clk) begin
     if (rst) begin
       y_valid <= 1'b0;
       y_first <= 1'b0;
@@ -232,12 +249,14 @@ module req_inv_fft #(
     end
   end
 
+  assign y_soon = start_output | y_valid;
+
   // segment tag
   reg                 hold_set;
   reg [TAIL_TAPS-1:0] hold_enables;
   reg [1:0]           hold_seq;
 
-  always @(posedge clk) begin
+  always @(posedge unit_clk) begin
     if (rst) begin
       hold_set <= 1'b0;
       hold_enables <= {TAIL_TAPS{1'b0}};

@@ -1,5 +1,7 @@
 module req_ram_256x64 (
   input  wire         clk,
+  input  wire         test_enable,
+  input  wire         clock_open,
   input  wire         enable,
   input  wire         write,
   input  wire [7:0]   address,
@@ -7,8 +9,17 @@ module req_ram_256x64 (
   output wire [63:0] read_data
 );
 
+  wire memory_clk;
+
+  req_clock_gate u_gate (
+    .clk        (clk),
+    .enable     (clock_open),
+    .test_enable(test_enable),
+    .gated_clk  (memory_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk    (clk),
+    .clk    (memory_clk),
     .ce_in  (enable),
     .we_in  (write),
     .addr_in(address),

@@ -6,6 +6,9 @@
 module req_status (
   input  wire        clk,
   input  wire        rst,
+  input  wire        rst_early,
+  input  wire        test_enable,
+  input  wire        wake,
 
   input  wire        event_update,
   input  wire        event_skipped,
@@ -39,6 +42,21 @@ module req_status (
   reg                  freeze_held;
   reg [31:0]           words_waiting;
 
+  // Unit clock
+  // Its wake is the next cycle's take or event, from the intake and the
+  // adaptation unit, or a reservation, a pending raising event or a packet
+  // of its own. Nothing changes here in a cycle without any of them.
+  wire unit_clk;
+  wire busy = (|take_history) | (|pending_flags[3:0]) | sending | status_valid;
+
+  req_domain_gate #(.HOLD(3)) u_gate (
+    .clk        (clk),
+    .rst_early  (rst_early),
+    .wake       (wake | busy),
+    .test_enable(test_enable),
+    .gated_clk  (unit_clk)
+  );
+
   // packet start
   wire [5:0] incoming  = {event_discarded, event_skipped, event_request,
                           event_underrun, event_protocol, event_update};
@@ -47,7 +65,7 @@ module req_status (
   wire       reserved  = |take_history[RESERVE_LAST:RESERVE_FIRST];
   wire       start     = ~sending & raising & ~reserved;
 
-  always @(posedge clk) begin
+  always @(posedge unit_clk) begin
     if (rst) begin
       take_history <= {(RESERVE_LAST + 1){1'b0}};
     end else begin
@@ -55,7 +73,7 @@ module req_status (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge unit_clk) begin
     if (rst) begin
       pending_flags <= 6'd0;
     end else if (start) begin
@@ -66,7 +84,7 @@ module req_status (
   end
 
   // saturating event counters
-  always @(posedge clk) begin
+  always @(posedge unit_clk) begin
     if (rst) begin
       count_update <= 8'd0;
       count_skipped <= 8'd0;
@@ -93,7 +111,7 @@ module req_status (
   end
 
   // beat sequence
-  always @(posedge clk) begin
+  always @(posedge unit_clk) begin
     if (rst) begin
       sending <= 1'b0;
       beat <= 2'd0;
@@ -113,7 +131,7 @@ module req_status (
   // The counters are read one cycle after the decision, when they hold
   // exactly the events up to the packet's horizon, and kept for the last two
   // beats.
-  always @(posedge clk) begin
+  always @(posedge unit_clk) begin
     if (start) begin
       status_data <= {4'hA, 3'b000, set_number, 2'b00, flags_due};
       freeze_held <= freeze;

@@ -11,7 +11,10 @@ module req_tail #(
   input  wire                 clk,
   input  wire                 rst,
   input  wire                 rst_early,
+  input  wire                 test_enable,
+  input  wire                 wake,
 
+  input  wire                 y_soon,
   input  wire                 y_valid,
   /* verilator lint_off UNUSEDSIGNAL */
   input  wire                 y_first,
@@ -50,6 +53,20 @@ module req_tail #(
   output reg  [15:0]          out_data
 );
 
+  // Unit clock
+  // The shadow taps and the output port stay on the free clock. The hold
+  // bridges the 63 cycles from the early segment strobe to the first y_valid,
+  // in which the read lead is counted.
+  wire unit_clk;
+
+  req_domain_gate #(.HOLD(71)) u_gate (
+    .clk        (clk),
+    .rst_early  (rst_early),
+    .wake       (wake),
+    .test_enable(test_enable),
+    .gated_clk  (unit_clk)
+  );
+
   // early_seg leads y_seg by the inverse transform's latency
   localparam EARLY_LEAD = 63;
 
@@ -61,7 +78,7 @@ module req_tail #(
   reg [1:0]  write_seq;
   reg [63:0] write_data;
 
-  always @(posedge clk) begin
+  always @(posedge unit_clk) begin
     if (rst) begin
       write_valid <= 1'b0;
       write_start <= 1'b0;
@@ -73,7 +90,7 @@ module req_tail #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge unit_clk) begin
     if (dl_valid) begin
       write_data <= dl_data;
     end
@@ -94,7 +111,7 @@ module req_tail #(
   assign first_slot = lead_active & (lead_count == EARLY_LEAD - 2);
   assign read_slot = prefetch_slot | first_slot | y_valid;
 
-  always @(posedge clk) begin
+  always @(posedge unit_clk) begin
     if (rst) begin
       lead_active <= 1'b0;
       lead_count <= 6'd0;
@@ -116,7 +133,7 @@ module req_tail #(
   assign segment_start = y_valid & y_seg;
   assign switch_set = segment_start & (y_tag_set != active_set);
 
-  always @(posedge clk) begin
+  always @(posedge unit_clk) begin
     if (rst) begin
       active_set <= 1'b0;
     end else if (switch_set) begin
@@ -133,7 +150,7 @@ module req_tail #(
   reg [31:0] y_select;
   reg [31:0] y_multiply;
 
-  always @(posedge clk) begin
+  always @(posedge unit_clk) begin
     if (rst) begin
       select_valid <= 1'b0;
       multiply_valid <= 2'b00;
@@ -147,7 +164,7 @@ module req_tail #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge unit_clk) begin
     if (y_valid) begin
       y_select <= y_pair;
     end
@@ -197,6 +214,8 @@ module req_tail #(
       reg signed [19:0] product_second;
 
       // coefficients
+      // The shadow taps can be written at any time, so they stay on the free
+      // clock.
       always @(posedge clk) begin
         if (shadow_write && shadow_slot == SLOT) begin
           shadow_tap_delay <= shadow_delay;
@@ -204,7 +223,7 @@ module req_tail #(
         end
       end
 
-      always @(posedge clk) begin
+      always @(posedge unit_clk) begin
         if (rst) begin
           active_tap_delay <= 10'd33;
           active_tap_weight <= 12'sd0;
@@ -222,13 +241,13 @@ module req_tail #(
       assign write_delay_words = (write_set == active_set) ? active_tap_delay[9:3] : shadow_tap_delay[9:3];
       assign write_address = write_start ? last_word + 7'd1 : write_pointer;
 
-      always @(posedge clk) begin
+      always @(posedge unit_clk) begin
         if (write_valid) begin
           write_pointer <= write_address + 7'd1;
         end
       end
 
-      always @(posedge clk) begin
+      always @(posedge unit_clk) begin
         if (write_start) begin
           base_table[write_seq] <= last_word + 7'd73;
           block_word <= last_word + 7'd76 - write_delay_words;
@@ -237,7 +256,7 @@ module req_tail #(
         end
       end
 
-      always @(posedge clk) begin
+      always @(posedge unit_clk) begin
         if (rst) begin
           last_word <= 7'd0;
         end else if (write_block) begin
@@ -249,7 +268,7 @@ module req_tail #(
       // two cycles ahead, and starts at base - delay - 1.
       assign read_delay = (early_tag_set == active_set) ? active_tap_delay : shadow_tap_delay;
 
-      always @(posedge clk) begin
+      always @(posedge unit_clk) begin
         if (early_seg) begin
           read_pointer <= {base_table[early_tag_seq], 3'b000} + ~read_delay;
         end else if (read_slot) begin
@@ -259,7 +278,7 @@ module req_tail #(
 
       // The enable comes with the early tag and holds until the next segment's
       // early tag, which follows this segment's last pair.
-      always @(posedge clk) begin
+      always @(posedge unit_clk) begin
         if (rst) begin
           tap_enable <= 1'b0;
         end else if (early_seg) begin
@@ -276,7 +295,7 @@ module req_tail #(
       assign read_collides = write_valid & (write_address == read_pointer[9:3]);
       assign read = read_wanted & ~read_collides;
 
-      always @(posedge clk) begin
+      always @(posedge unit_clk) begin
         if (rst) begin
           read_issued <= 1'b0;
         end else begin
@@ -284,14 +303,30 @@ module req_tail #(
         end
       end
 
-      always @(posedge clk) begin
+      always @(posedge unit_clk) begin
         if (read_slot) begin
           select_offset <= read_pointer[2:0];
         end
       end
 
+      // Read clock enable, one cycle ahead of a read: the next cycle is a
+      // read slot whose pointer enters a new word, or the prefetch slot.
+      wire prefetch_next = lead_active & (lead_count == EARLY_LEAD - 4);
+      wire first_next = lead_active & (lead_count == EARLY_LEAD - 3);
+      wire slot_next = prefetch_next | first_next | y_soon;
+      wire word_next = early_seg | (read_slot ? (read_pointer[2:1] == 2'b11) : (read_pointer[2:1] == 2'b00));
+      wire enable_next = early_seg ? early_tag_enables[i] : tap_enable;
+      reg  read_open;
+
+      always @(posedge unit_clk) begin
+        read_open <= enable_next & (prefetch_next | (slot_next & word_next));
+      end
+
       req_regfile_128x64 u_ram (
         .clk          (clk),
+        .test_enable  (test_enable),
+        .read_open    (read_open),
+        .write_open   (write_valid),
         .read         (read),
         .read_address (read_pointer[9:3]),
         .read_data    (read_data),
@@ -304,13 +339,13 @@ module req_tail #(
       assign newest_word = read_issued ? read_data : window;
       assign pair_window = {newest_word, window[63:56]};
 
-      always @(posedge clk) begin
+      always @(posedge unit_clk) begin
         if (read_issued) begin
           window <= read_data;
         end
       end
 
-      always @(posedge clk) begin
+      always @(posedge unit_clk) begin
         if (y_valid) begin
           operand_first <= pair_window[8*select_offset +: 8] & {8{tap_enable}};
           operand_second <= pair_window[8*select_offset+8 +: 8] & {8{tap_enable}};
@@ -318,7 +353,7 @@ module req_tail #(
       end
 
       // weight products
-      always @(posedge clk) begin
+      always @(posedge unit_clk) begin
         if (rst) begin
           product_load <= 1'b0;
         end else begin
@@ -326,7 +361,7 @@ module req_tail #(
         end
       end
 
-      always @(posedge clk) begin
+      always @(posedge unit_clk) begin
         if (product_load) begin
           product_first <= operand_first * active_tap_weight;
           product_second <= operand_second * active_tap_weight;
@@ -345,7 +380,7 @@ module req_tail #(
   req_tail_sum #(
     .TAIL_TAPS(TAIL_TAPS)
   ) u_sum_first (
-    .clk         (clk),
+    .clk         (unit_clk),
     .load_partial(multiply_valid[0]),
     .load_total  (partial_valid),
     .main_value  (y_multiply[15:0]),
@@ -356,7 +391,7 @@ module req_tail #(
   req_tail_sum #(
     .TAIL_TAPS(TAIL_TAPS)
   ) u_sum_second (
-    .clk         (clk),
+    .clk         (unit_clk),
     .load_partial(multiply_valid[1]),
     .load_total  (partial_valid),
     .main_value  (y_multiply[31:16]),

@@ -18,6 +18,7 @@ ${XCHECK_RTL}/req_bin_split.v
 ${XCHECK_RTL}/req_bin_stage.v
 ${XCHECK_RTL}/req_bin_twiddle.v
 ${XCHECK_RTL}/req_clock_gate.v
+${XCHECK_RTL}/req_domain_gate.v
 ${XCHECK_RTL}/req_cmul.v
 ${XCHECK_RTL}/req_engine.v
 ${XCHECK_RTL}/req_fft32.v

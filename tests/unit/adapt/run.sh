@@ -12,7 +12,7 @@ python3 "$HERE/make_vectors.py" "$BUILD/vectors" --taps "$TAPS"
 verilator --binary --timing -j 3 -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-LATCH -Wno-INITIALDLY \
   --top-module tb_req_adapt -GTAIL_TAPS="$TAPS" --Mdir "$BUILD/obj" -o tb \
   "$HERE/tb_req_adapt.sv" "$HERE/icg_model.v" \
-  "$ROOT"/rtl/req_adapt*.v "$ROOT/rtl/req_cmul.v" "$ROOT/rtl/req_clock_gate.v" \
+  "$ROOT"/rtl/req_adapt*.v "$ROOT/rtl/req_cmul.v" "$ROOT/rtl/req_clock_gate.v" "$ROOT/rtl/req_domain_gate.v" \
   "$ROOT/rtl/req_ram_256x128.v" "$ROOT/rtl/req_ram_256x64.v" \
   "$ROOT/models/fakeram_256x128.v" "$ROOT/models/fakeram_256x64.v" > "$BUILD/build.log" 2>&1
 

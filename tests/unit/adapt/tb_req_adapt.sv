@@ -56,6 +56,7 @@ module tb_req_adapt;
   ) dut (
     .clk               (clk),
     .rst               (rst),
+    .rst_early         (rst),
     .test_enable       (1'b0),
     .seg_start         (seg_start),
     .cap_valid         (cap_valid),

@@ -52,6 +52,8 @@ module tb_req_adapt_fft;
 
   req_ram_256x128 u_work_a (
     .clk       (clk),
+    .test_enable(1'b0),
+    .clock_open(1'b1),
     .enable    (a_enable),
     .write     (a_write),
     .address   (a_address),
@@ -61,6 +63,8 @@ module tb_req_adapt_fft;
 
   req_ram_256x128 u_work_b (
     .clk       (clk),
+    .test_enable(1'b0),
+    .clock_open(1'b1),
     .enable    (b_enable),
     .write     (b_write),
     .address   (b_address),

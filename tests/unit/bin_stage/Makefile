@@ -5,7 +5,7 @@ BUILD ?= $(ROOT)/build/unit/bin_stage
 SEED ?= 1
 
 RTL := $(addprefix $(ROOT)/rtl/,req_bin_stage.v req_bin_split.v req_bin_bank.v \
-  req_bin_multiply.v req_bin_merge.v req_bin_twiddle.v req_cmul.v req_clock_gate.v)
+  req_bin_multiply.v req_bin_merge.v req_bin_twiddle.v req_cmul.v req_clock_gate.v req_domain_gate.v)
 BENCH := ICGx1_ASAP7_75t_L.sv bin_stage_tb.sv
 
 .PHONY: run lint

@@ -36,7 +36,9 @@ module bin_stage_tb;
   ) dut (
     .clk           (clk),
     .rst           (rst),
+    .rst_early     (rst),
     .test_enable   (1'b0),
+    .wake          (1'b1),
     .z_valid       (z_valid),
     .z_first       (z_first),
     .z_seg         (z_seg),

@@ -43,6 +43,9 @@ module fft_unit_tb;
   req_fwd_fft #(.TAIL_TAPS(TAIL_TAPS)) fwd (
     .clk          (clk),
     .rst          (fwd_rst),
+    .rst_early    (fwd_rst),
+    .test_enable  (1'b0),
+    .wake         (1'b1),
     .pair_valid   (pair_valid),
     .pair_first   (pair_first),
     .pair_seg     (pair_seg),
@@ -81,6 +84,9 @@ module fft_unit_tb;
   req_inv_fft #(.TAIL_TAPS(TAIL_TAPS)) inv (
     .clk          (clk),
     .rst          (inv_rst),
+    .rst_early    (inv_rst),
+    .test_enable  (1'b0),
+    .wake         (1'b1),
     .v_valid      (v_valid),
     .v_first      (v_first),
     .v_seg        (v_seg),

@@ -9,9 +9,10 @@ seed=${SEED:-1}
 mkdir -p "$build"
 python3 "$here/generate.py" "$build" --seed "$seed"
 
-verilator --binary --timing -j 2 --Mdir "$build/obj" -I"$build" \
+verilator --binary --timing -j 2 -Wno-LATCH --Mdir "$build/obj" -I"$build" \
   --top-module intake_tb -o intake_tb \
-  "$here/intake_tb.sv" "$root/rtl/req_intake.v" "$root/rtl/req_reset_sync.v" > "$build/build.log"
+  "$here/intake_tb.sv" "$root/rtl/req_intake.v" "$root/rtl/req_reset_sync.v" \
+  "$root/rtl/req_domain_gate.v" "$root/rtl/req_clock_gate.v" "$root/tests/xcheck/icg_model.v" > "$build/build.log"
 
 cd "$build"
 ./obj/intake_tb

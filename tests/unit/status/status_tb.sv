@@ -26,6 +26,9 @@ module status_tb;
   req_status dut (
     .clk            (clk),
     .rst            (rst),
+    .rst_early      (rst),
+    .test_enable    (1'b0),
+    .wake           (1'b1),
     .event_update   (event_update),
     .event_skipped  (event_skipped),
     .event_discarded(event_discarded),

@@ -13,6 +13,7 @@ for taps in ${TAPS:-2 4 6}; do
   verilator --binary --timing -j 2 -Wno-fatal --Mdir "$folder/obj" -o tb \
     --top-module tb_req_tail -GTAIL_TAPS="$taps" \
     "$here/tb_req_tail.sv" "$root/rtl/req_tail.v" "$root/rtl/req_tail_sum.v" \
-    "$root/rtl/req_regfile_128x64.v" "$root/models/fakeregfile_128x64.v" > "$folder/build.log"
+    "$root/rtl/req_regfile_128x64.v" "$root/models/fakeregfile_128x64.v" \
+    "$root/rtl/req_domain_gate.v" "$root/rtl/req_clock_gate.v" "$root/tests/xcheck/icg_model.v" > "$folder/build.log"
   "$folder/obj/tb" +vectors="$folder"
 done
