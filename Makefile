@@ -44,6 +44,7 @@ synth: $(SYNTH_DIR)/$(TOP).v
 
 include tools/tools.mk
 include tests/formal/formal.mk
+include tests/gating/gating.mk
 
 # Layout settings
 # The platform sets its own list of barred cells, so ours goes on the command line.
@@ -144,6 +145,7 @@ check-own-fails:
 	  FORMAL_DIR=$(BUILD)/own/formal > $(BUILD)/own/short_reset.log 2>&1
 	grep -q "^FORMAL FAIL adapt_bins short_reset" $(BUILD)/own/short_reset.log
 	$(MAKE) --no-print-directory check-hold-fails
+	$(MAKE) --no-print-directory check-gating-fails
 	@echo "the own checks fail on their bad cases"
 
 # Four-state reset check of the RTL
@@ -171,7 +173,7 @@ check-units:
 	$(MAKE) -C tests/unit/bin_stage run BUILD=$(UNIT_BUILD)/bin_stage
 
 # The test command: every step runs, and the last line counts them
-CHECK_STEPS := signoff-design check-model check-units xcheck formal place equivalence early \
+CHECK_STEPS := signoff-design check-model check-units xcheck gating formal place equivalence early \
   check-floorplan check-vt check-own-fails
 
 check:
@@ -198,7 +200,7 @@ include flow/hold.mk
 # and the flow's timing against it
 SIGNOFF_FLAGS ?=
 # The hand-off views are built first, for the sign-off's rebuilt check.
-signoff: gds check-clock-tree check-scan check-floorplan check-vt xcheck
+signoff: gds check-clock-tree check-scan check-floorplan check-vt xcheck gating
 	$(MAKE) --no-print-directory handoff-views
 	python3 scripts/check_vt_share.py $(FLOW_RESULTS)/6_final.def
 	signoff run $(SIGNOFF) --out $(BUILD)/signoff/full -j 4 $(SIGNOFF_FLAGS)

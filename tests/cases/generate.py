@@ -567,6 +567,255 @@ def draw_action(rng, reset):
     return "idle", rng.choice((1, 50, 224, 900))
 
 
+# clock-gating cases (tests/gating)
+# The gating bench reads the same files and a few marks of its own. A busy
+# mark pair spans a captured window from its first history beat to the end of
+# its update or its discard, so the bench knows when the adaptation may run.
+
+GATING_SCAN_ON = 0x10
+GATING_SCAN_OFF = 0x11
+GATING_CLOSING_READS = 0x12
+GATING_BUSY = 0x20
+GATING_BUSY_PAIRS = 8
+LONG_IDLE = 1200
+
+
+def gating_run():
+    """A run without captures: freeze is set in the first ready cycle."""
+    run = new_run(settings=False)
+    run.config(REG_FREEZE, 1)
+    return run
+
+
+def reset_frozen(run, at=None):
+    run.reset(MINIMUM_RESET, at=at)
+    run.config(REG_FREEZE, 1)
+
+
+def adapted_run(seed, echoes, error_offset=64):
+    """A run that adapts once, freezes, and continues after the set is
+    complete, so that the tail weights and delays are not the reset ones."""
+    run = new_run(error_offset=error_offset, step=0, interval=1)
+    channel = Channel(seed, amplitude=40, echoes=echoes)
+    run.wait_until(run.init_done() + MARGIN)
+    window = run.segment(channel)
+    run.config(REG_FREEZE, 1)
+    run.wait_until(run.set_done(window) + MARGIN)
+    return run, channel, window
+
+
+def history_gap_segment(run, channel, split, gap):
+    """A segment whose history pauses for `gap` cycles after `split` beats."""
+    start = run.segment(channel)
+    moved = {c + gap: run.beats.pop(c) for c in sorted(run.beats) if c >= start + split}
+    run.beats.update(moved)
+    run.cycle += gap
+    return start
+
+
+def gating_finish(run, extra=LONG_IDLE, closing_reads=False):
+    engine = finish(run, extra)
+    windows = engine.windows
+    assert len(windows) <= GATING_BUSY_PAIRS
+    for index, window in enumerate(windows):
+        end = window["cycle"]
+        if window["state"] == "updated":
+            end += run.idle_cycles
+        run.marks[GATING_BUSY + 2 * index] = window["segment"]
+        run.marks[GATING_BUSY + 2 * index + 1] = end
+    if closing_reads:
+        run.marks[GATING_CLOSING_READS] = 0
+    return engine
+
+
+def tail_in_use(engine):
+    return all(weight != 0 for _, weight in engine.set_tail)
+
+
+@case
+def gating_wake():
+    """First history beats after long idles, with every gate closed."""
+    run = gating_run()
+    channel = Channel(141, amplitude=40, echoes=((6, 0.3),))
+    starts = []
+    for early in (False, False, True):
+        run.idle(LONG_IDLE)
+        starts.append(run.segment(channel, early=early))
+    engine = gating_finish(run)
+
+    assert not engine.windows
+    assert all(applied_set(engine, start) == 0 for start in starts)
+    return run
+
+
+@case
+def gating_abort():
+    """Segments aborted by configuration beats and by underruns, each followed by a long idle."""
+    run = gating_run()
+    channel = Channel(142, amplitude=40, echoes=((9, -0.25),))
+    run.idle(LONG_IDLE)
+    aborted = [run.segment(channel, bad_kind_at=(37, KIND_CONFIG))]
+    run.idle(LONG_IDLE)
+    aborted.append(run.segment(channel, history_bad_at=(40, KIND_CONFIG)))
+    run.idle(LONG_IDLE)
+    aborted.append(run.segment(channel, hole_at=150))
+    run.idle(LONG_IDLE)
+    aborted.append(run.segment(channel, hole_at=2))
+    run.idle(LONG_IDLE)
+    complete = run.segment(channel)
+    engine = gating_finish(run)
+
+    assert engine.counts["protocol"] == 2 and engine.counts["underrun"] == 2
+    assert applied_set(engine, aborted[0]) == 0 and applied_set(engine, aborted[3]) is None
+    assert applied_set(engine, complete) == 0
+    return run
+
+
+@case
+def gating_idle_config():
+    """Configuration beats, status requests and a stray beat while every gate is closed."""
+    run = gating_run()
+    channel = Channel(143, amplitude=40, echoes=((3, 0.2),))
+    run.idle(LONG_IDLE)
+    run.config(REG_ENABLES, 0b01)
+    run.idle(LONG_IDLE)
+    run.config(REG_STATUS, 0)
+    run.idle(LONG_IDLE)
+    run.config(REG_STATUS, 0)
+    run.config(REG_OFFSET, 100)
+    run.config(REG_STATUS, 0)
+    run.idle(LONG_IDLE)
+    run.raw_beat(KIND_INVALID, 0x0123456789ABCDEF)
+    run.idle(LONG_IDLE)
+    start = run.segment(channel)
+    run.idle(LONG_IDLE)
+    run.config(REG_STATUS, 0)
+    engine = gating_finish(run)
+
+    packets = sum(1 for v in engine.outputs.values() if v[0] == 1) // 4
+    assert packets == 5, packets
+    assert applied_set(engine, start) == 0
+    return run
+
+
+@case
+def gating_update():
+    """Error beats and an update while the main path is gated: the errors
+    come 3,000 cycles after their outputs, long after the segment ends."""
+    run = new_run(error_offset=3000, step=0, interval=1)
+    channel = Channel(144, amplitude=40, echoes=((5, 0.3), (70, 0.25), (530, 0.3)))
+    run.wait_until(run.init_done() + MARGIN)
+    window = run.segment(channel)
+    run.config(REG_FREEZE, 1)
+    run.wait_until(run.update_idle(window) + MARGIN)
+    run.config(REG_STATUS, 0)
+    run.idle(LONG_IDLE)
+    adapted = run.segment(channel)
+    engine = gating_finish(run)
+
+    assert window_states(engine) == [(window, "updated")]
+    assert run.last_error(window) > window + BACK_TO_BACK + LATENCY + LONG_IDLE // 2
+    assert applied_set(engine, adapted) == 1 and tail_in_use(engine)
+    return run
+
+
+@case
+def gating_history_gap():
+    """Delay-line history across idle gaps, between segments and inside one
+    segment's history, with tail taps that read it."""
+    run, channel, window = adapted_run(145, ((4, 0.3), (90, 0.25), (520, 0.3)))
+    first = run.segment(channel)
+    run.idle(LONG_IDLE)
+    second = run.segment(channel)
+    run.idle(LONG_IDLE)
+    split = history_gap_segment(run, channel, 36, LONG_IDLE)
+    run.idle(LONG_IDLE)
+    engine = gating_finish(run)
+
+    assert window_states(engine) == [(window, "updated")] and tail_in_use(engine)
+    assert max(delay for delay, _ in engine.set_tail) > 8 * HISTORY_BEATS // 2
+    assert all(applied_set(engine, start) == 1 for start in (first, second, split))
+    return run
+
+
+@case
+def gating_reset():
+    """Minimum resets with every gate closed, in mid-segment, during history
+    and while the outputs drain."""
+    run = gating_run()
+    channel = Channel(146, amplitude=40, echoes=((7, 0.3),))
+    run.idle(LONG_IDLE)
+    reset_frozen(run)
+    run.idle(LONG_IDLE)
+    start = run.segment(channel)
+    reset_frozen(run, at=start + HISTORY_BEATS + 200 * TAKE_SPACING + 2)
+    start = run.segment(channel)
+    reset_frozen(run, at=start + 30)
+    run.idle(LONG_IDLE)
+    start = run.segment(channel)
+    reset_frozen(run, at=start + BACK_TO_BACK + 60)
+    run.idle(LONG_IDLE)
+    last = run.segment(channel)
+    engine = gating_finish(run)
+
+    assert len(run.releases) == 5 and not engine.windows
+    assert passes_input(run, last)
+    return run
+
+
+@case
+def gating_scan():
+    """Shift mode entered and left with every gate closed, then a reset."""
+    run = gating_run()
+    channel = Channel(147, amplitude=40, echoes=((11, 0.2),))
+    run.idle(LONG_IDLE)
+    run.marks[GATING_SCAN_ON] = run.cycle
+    run.idle(40)
+    run.marks[GATING_SCAN_OFF] = run.cycle
+    run.idle(8)
+    reset_frozen(run)
+    run.idle(LONG_IDLE)
+    start = run.segment(channel)
+    engine = gating_finish(run)
+
+    assert applied_set(engine, start) == 0
+    return run
+
+
+@case
+def gating_memory_read():
+    """Delay-line reads whose data is taken after the read clock has closed,
+    at the end of complete and aborted segments of an adapted set."""
+    run, channel, window = adapted_run(148, ((3, 0.2), (33, 0.3), (300, 0.3)))
+    complete = run.segment(channel)
+    run.idle(LONG_IDLE)
+    aborted = run.segment(channel, hole_at=97)
+    run.idle(LONG_IDLE)
+    engine = gating_finish(run, closing_reads=True)
+
+    assert window_states(engine) == [(window, "updated")] and tail_in_use(engine)
+    assert min(delay for delay, _ in engine.set_tail) == 33
+    assert applied_set(engine, complete) == 1 and applied_set(engine, aborted) == 1
+    return run
+
+
+@case
+def gating_spacing():
+    """Segments back to back (2,117 cycles) and at the system spacing
+    (2,341 cycles) after an update."""
+    run, channel, window = adapted_run(149, ((2, 0.25), (150, 0.3), (410, -0.2)))
+    run.idle(LONG_IDLE)
+    starts = [run.segment(channel) for _ in range(3)]
+    for _ in range(3):
+        run.wait_until(starts[-1] + SYSTEM_SPACING)
+        starts.append(run.segment(channel))
+    engine = gating_finish(run)
+
+    assert [b - a for a, b in zip(starts, starts[1:])] == [BACK_TO_BACK] * 2 + [SYSTEM_SPACING] * 3
+    assert all(applied_set(engine, start) == 1 for start in starts) and tail_in_use(engine)
+    return run
+
+
 # vector files
 
 def header(name, columns):
