@@ -1,0 +1,92 @@
+#!/bin/sh
+# Clock-gating bench of req_engine in Poppy, one run a case, on rtl/ or the RTL folder given
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+rtl=${1:-$root/rtl}
+build=${GATING_BUILD:-/var/cache/req_engine/gating}
+taps=${TAIL_TAPS:-2}
+seed=${SEED:-1}
+
+if ! command -v poppy >/dev/null 2>&1; then
+  echo "gating: poppy not found" >&2
+  exit 2
+fi
+if [ ! -f "$rtl/req_engine.v" ]; then
+  echo "gating: no req_engine.v in $rtl" >&2
+  exit 2
+fi
+rtl=$(cd "$rtl" && pwd)
+
+cases=$(cd "$root/tests/cases" && ls -d gating_* 2>/dev/null)
+if [ -z "$cases" ]; then
+  echo "gating: no gating_* cases in tests/cases" >&2
+  exit 2
+fi
+
+out=$build/$(basename "$rtl")
+mkdir -p "$out" || exit 2
+
+# The design's own file list, taken from the RTL folder under test
+list=$out/files.f
+{
+  echo "$root/tests/gating/req_gating_tb.sv"
+  echo "$root/tests/xcheck/icg_model.v"
+  ls "$root"/models/*.v
+  python3 -c 'import json, sys; print("\n".join(f.split("/")[-1] for f in json.load(open(sys.argv[1]))["files"]))' \
+    "$root/design.json" | sed "s|^|$rtl/|"
+} > "$list" || exit 2
+while read -r file; do
+  if [ ! -f "$file" ]; then
+    echo "gating: $file is missing" >&2
+    exit 2
+  fi
+done < "$list"
+
+passed=0
+failed=0
+broken=0
+for name in $cases; do
+  log=$out/$name.log
+  start=$(date +%s)
+  (
+    cd "$out" &&
+    exec poppy sim -f "$list" --top req_gating_tb -G TAIL_TAPS="$taps" \
+      +test="$name" +cases="$root/tests/cases" \
+      --seed "$seed" --threads 2 --build-threads 2
+  ) > "$log" 2>&1
+  status=$?
+  seconds=$(( $(date +%s) - start ))
+  verdict=$(grep -E '^GATING (PASS|FAIL)' "$log" | tail -n 1)
+  last=$(tail -n 1 "$log")
+
+  # A gate or signal that the bench names and the RTL lacks stops the
+  # elaboration, and then no case can run.
+  missing=$(grep -m 1 "req_gating_tb.sv:[0-9]*: error: .* is not declared in the scope that the path reaches" "$log")
+  if [ -z "$verdict" ] && [ -n "$missing" ]; then
+    echo "GATING FAIL the RTL lacks a name that the bench checks: ${missing#"$root/"} (log $log)"
+    exit 1
+  fi
+
+  case "$status:$verdict:$last" in
+    "0:GATING PASS:GATING PASS")
+      passed=$((passed + 1))
+      echo "$name: GATING PASS (${seconds} s)" ;;
+    *":GATING FAIL"*)
+      failed=$((failed + 1))
+      echo "$name: $verdict (${seconds} s, log $log)"
+      grep -E '^[0-9]+ failures from ' "$log" | sed 's/^/  /' ;;
+    *)
+      broken=$((broken + 1))
+      echo "$name: poppy exited $status without a verdict (log $log)" ;;
+  esac
+done
+
+echo "gating: $passed passed, $failed failed, $broken without a verdict on $rtl"
+if [ "$failed" -gt 0 ]; then
+  exit 1
+fi
+if [ "$broken" -gt 0 ]; then
+  exit 2
+fi
+exit 0
