@@ -45,13 +45,8 @@ if {![llength $leaves]} {
   utl::error FLW 942 "no ungated register leaf found for the memories"
 }
 
-# A clock buffer for each memory clock pin
-# Each pin gets a buffer of its own beside it. Hanging the pins on a leaf net
-# itself overloaded that leaf and slowed its edges. The delay lines have no
-# rows in their channel, so their buffers stand under them, and a buffer each
-# keeps the long wire up to the pins light.
-#
-# The buffer is fed from the net above the parent of the nearest leaf buffer,
+# Memory clock gates onto the register tree
+# Each gate is fed from the net above the parent of the nearest leaf buffer,
 # one level higher than that leaf. Fed beside the leaf, the memories were
 # clocked 27 ps after the flops that write them (median at FF), on top of
 # their own 50 ps of hold, and half of the hold buffers went to their inputs.
@@ -73,11 +68,9 @@ proc memory_feed {leaf clock_net} {
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set count 0
-foreach pin $::memory_clock_pins {
-  lassign $pin inst_name pin_name
-  set memory [$block findInst $inst_name]
-  set iterm [$memory findITerm $pin_name]
-  lassign [$iterm getAvgXY] found x y
+foreach gate_name $::memory_clock_gates {
+  set gate [$block findInst $gate_name]
+  lassign [[$gate findITerm GCLK] getAvgXY] found x y
   set nearest ""
   foreach leaf $leaves {
     set box [$leaf getBBox]
@@ -87,29 +80,26 @@ foreach pin $::memory_clock_pins {
       set nearest_distance $distance
     }
   }
+  lassign [memory_feed $nearest $clock_net] feed_net parent
+  [$gate findITerm CLK] connect $feed_net
 
+  # A buffer beside the gate drives the memory pin. The delay lines' channel
+  # has no rows, so their gates stand under them, and the single-drive gate
+  # was 150 ps slow on the wire up to the pin.
+  set gated_net [[$gate findITerm GCLK] getNet]
   set buffer [odb::dbInst_create $block $buffer_master "clkbuf_memory_$count"]
   set net [odb::dbNet_create $block "clknet_memory_$count"]
-  lassign [memory_feed $nearest $clock_net] feed_net parent
-  [$buffer findITerm A] connect $feed_net
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-
-  set box [$memory getBBox]
-  set side [expr {[$memory getOrient] eq "R0" ? [$box xMin] - 5 * $dbu / 2 : [$box xMax] + 5 * $dbu / 2}]
-  set row_found 0
-  foreach row [$block getRows] {
-    set row_box [$row getBBox]
-    if {$side >= [$row_box xMin] && $side < [$row_box xMax] && $y >= [$row_box yMin] && $y < [$row_box yMax]} {
-      set row_found 1
+  $net setSigType CLOCK
+  foreach load [$gated_net getITerms] {
+    if {[[[$load getInst] getMaster] getType] eq "BLOCK"} {
+      $load connect $net
     }
   }
-  if {!$row_found} {
-    set y [expr {[$box yMin] - 2 * $dbu}]
-  }
-  $buffer setLocation $side $y
+  [$buffer findITerm A] connect $gated_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [lindex [$gate getLocation] 0] [lindex [$gate getLocation] 1]
   $buffer setPlacementStatus PLACED
-  utl::info FLW 943 "$inst_name/$pin_name on [$buffer getName], fed beside [$parent getName] above [$nearest getName], [format %.1f [expr {$nearest_distance / double($dbu)}]] um away"
+  utl::info FLW 943 "$gate_name fed beside [$parent getName] above [$nearest getName], [format %.1f [expr {$nearest_distance / double($dbu)}]] um away, on [$buffer getName]"
   incr count
 }
 global_connect
