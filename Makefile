@@ -146,6 +146,9 @@ check-own-fails:
 	grep -q "^FORMAL FAIL adapt_bins short_reset" $(BUILD)/own/short_reset.log
 	$(MAKE) --no-print-directory check-hold-fails
 	$(MAKE) --no-print-directory check-gating-fails
+	! python3 scripts/power_units.py tests/checks/truncated_power.txt --def tests/checks/misplaced_unit.def \
+	  > $(BUILD)/own/truncated_power.log 2>&1
+	grep -q "^FAIL power by unit: only 1 instances" $(BUILD)/own/truncated_power.log
 	@echo "the own checks fail on their bad cases"
 
 # Four-state reset check of the RTL

@@ -34,9 +34,12 @@ idle_libs = $(foreach vt,$(SYNTH_VTS),$(foreach group,INVBUF SIMPLE AO OA SEQ,\
 
 $(IDLE_DIR)/power.log: $(IDLE_DIR)/idle.vcd scripts/idle_power.tcl
 	IDLE_NETLIST=$(FLOW_RESULTS)/6_final.v IDLE_SPEF=$(FLOW_RESULTS)/6_final.spef IDLE_VCD=$< \
-	  IDLE_SCOPE=idle_power_tb/dut IDLE_LIBS="$(idle_libs)" \
+	  IDLE_SCOPE=idle_power_tb/dut IDLE_LIBS="$(idle_libs)" IDLE_INSTANCES=$(IDLE_DIR)/instances.txt \
 	  sta -exit -no_splash scripts/idle_power.tcl > $@.partial 2>&1; \
 	  status=$$?; grep -h "^idle power\|^FAIL" $@.partial; test $$status -eq 0
+	python3 scripts/power_units.py $(IDLE_DIR)/instances.txt --def $(FLOW_RESULTS)/6_final.def --title "idle power" \
+	  > $(IDLE_DIR)/units.txt
+	cat $(IDLE_DIR)/units.txt
 	mv $@.partial $@
 
 idle-power: $(IDLE_DIR)/power.log

@@ -99,3 +99,12 @@ report_power -digits 3
 set power [lmap value [sta::design_power [sta::cmd_scene]] {expr {$value * 1e3}}]
 puts [format "idle power: %.2f mW (sequential %.2f, combinational %.2f, clock network %.2f, macros %.2f; leakage %.2f)" \
   [lindex $power 3] [lindex $power 7] [lindex $power 11] [lindex $power 15] [lindex $power 19] [lindex $power 2]]
+
+# Power of every instance, for the breakdown by unit
+if {[info exists ::env(IDLE_INSTANCES)]} {
+  with_output_to_variable table {report_power -instances [get_cells *] -digits 9}
+  set file [open $::env(IDLE_INSTANCES) w]
+  puts $file $table
+  close $file
+}
+
