@@ -1,7 +1,7 @@
 # Figures of the routed block for the integration notes: the pin table of the
 # hand-off abstract and the power at idle.
 
-.PHONY: pin-table idle-power
+.PHONY: pin-table idle-power workload-power
 
 # Pin table
 doc/pin_table.rst: $(HANDOFF)/$(TOP).lef scripts/pin_table.py rtl/req_engine.v
@@ -32,10 +32,10 @@ endif
 idle_libs = $(foreach vt,$(SYNTH_VTS),$(foreach group,INVBUF SIMPLE AO OA SEQ,\
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_TT_nldm_*.lib*))) $(MEMORY_LIBS)
 
-$(IDLE_DIR)/power.log: $(IDLE_DIR)/idle.vcd scripts/idle_power.tcl
-	IDLE_NETLIST=$(FLOW_RESULTS)/6_final.v IDLE_SPEF=$(FLOW_RESULTS)/6_final.spef IDLE_VCD=$< \
-	  IDLE_SCOPE=idle_power_tb/dut IDLE_LIBS="$(idle_libs)" IDLE_INSTANCES=$(IDLE_DIR)/instances.txt \
-	  sta -exit -no_splash scripts/idle_power.tcl > $@.partial 2>&1; \
+$(IDLE_DIR)/power.log: $(IDLE_DIR)/idle.vcd scripts/activity_power.tcl scripts/power_units.py
+	POWER_NETLIST=$(FLOW_RESULTS)/6_final.v POWER_SPEF=$(FLOW_RESULTS)/6_final.spef POWER_ACTIVITY=$< \
+	  POWER_SCOPE=idle_power_tb/dut POWER_LIBS="$(idle_libs)" POWER_INSTANCES=$(IDLE_DIR)/instances.txt \
+	  POWER_TITLE="idle power" sta -exit -no_splash scripts/activity_power.tcl > $@.partial 2>&1; \
 	  status=$$?; grep -h "^idle power\|^FAIL" $@.partial; test $$status -eq 0
 	python3 scripts/power_units.py $(IDLE_DIR)/instances.txt --def $(FLOW_RESULTS)/6_final.def --title "idle power" \
 	  > $(IDLE_DIR)/units.txt
@@ -43,3 +43,37 @@ $(IDLE_DIR)/power.log: $(IDLE_DIR)/idle.vcd scripts/idle_power.tcl
 	mv $@.partial $@
 
 idle-power: $(IDLE_DIR)/power.log
+
+# Workload activity of the final netlist
+# The locked testbench's workload run, on the routed netlist, with the cell
+# pins' activity over the whole run. It gives the breakdown by unit that the
+# sign-off's power check does not; its total leaves out the stated memory
+# power that the sign-off adds.
+WORKLOAD_DIR := $(BUILD)/workload
+
+ifdef workload_simulation
+$(WORKLOAD_DIR)/activity.saif: $(HANDOFF_WORK)/routed.sha tb/req_engine_tb.sv $(SCAN_DIR)/cells.f
+	mkdir -p $(WORKLOAD_DIR)
+	rm -f $@
+	printf '%s\n' -f $(abspath $(SCAN_DIR))/cells.f $(abspath tb/req_engine_tb.sv $(foreach m,$(MEMORY_LIBS),models/$(basename $(notdir $(m))).v) $(FLOW_RESULTS)/6_final.v) \
+	  > $(WORKLOAD_DIR)/workload.f
+	$(call workload_simulation,$(WORKLOAD_DIR)/workload.f,$@,$(WORKLOAD_DIR)/simulation.log); \
+	  status=$$?; tail -4 $(WORKLOAD_DIR)/simulation.log; test $$status -eq 0 -a -s $@
+	grep -q "^BENCH PASS" $(WORKLOAD_DIR)/simulation.log
+else
+$(WORKLOAD_DIR)/activity.saif:
+	@echo "FAIL workload power: no simulator command for the workload activity (workload_simulation)"; exit 1
+endif
+
+$(WORKLOAD_DIR)/power.log: $(WORKLOAD_DIR)/activity.saif scripts/activity_power.tcl scripts/power_units.py
+	POWER_NETLIST=$(FLOW_RESULTS)/6_final.v POWER_SPEF=$(FLOW_RESULTS)/6_final.spef POWER_ACTIVITY=$< \
+	  POWER_SCOPE=req_engine_tb/dut POWER_LIBS="$(idle_libs)" POWER_INSTANCES=$(WORKLOAD_DIR)/instances.txt \
+	  POWER_TITLE="workload power" sta -exit -no_splash scripts/activity_power.tcl > $@.partial 2>&1; \
+	  status=$$?; grep -h "^workload power\|^FAIL" $@.partial; test $$status -eq 0
+	python3 scripts/power_units.py $(WORKLOAD_DIR)/instances.txt --def $(FLOW_RESULTS)/6_final.def --title "workload power" \
+	  > $(WORKLOAD_DIR)/units.txt
+	cat $(WORKLOAD_DIR)/units.txt
+	mv $@.partial $@
+
+workload-power: $(WORKLOAD_DIR)/power.log
+
