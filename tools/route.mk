@@ -14,3 +14,12 @@ endef
 define idle_simulation
 	$(SIMULATOR) sim -f $(1) --top idle_power_tb -nospecify --seed 1 --threads $(THREADS) -initreg random:1 --x-initial 0 $(2) > $(3) 2>&1
 endef
+
+# Workload activity of the final netlist: the locked testbench's workload
+# run, with the activity of the engine's nets written as SAIF.
+# $(1) file list, $(2) activity file, $(3) log
+define workload_simulation
+	$(SIMULATOR) sim -f $(1) --top req_engine_tb -nospecify --seed 1 --threads $(THREADS) -initreg random:1 --x-initial 0 \
+	  +test=workload +period_ns=1.0 --activity $(2) --activity-scope req_engine_tb.dut > $(3) 2>&1
+endef
+
