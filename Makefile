@@ -203,7 +203,7 @@ include flow/hold.mk
 # and the flow's timing against it
 SIGNOFF_FLAGS ?=
 # The hand-off views are built first, for the sign-off's rebuilt check.
-signoff: gds check-clock-tree check-scan check-floorplan check-vt xcheck gating
+signoff: gds check-clock-tree check-gating-timing check-scan check-floorplan check-vt xcheck gating
 	$(MAKE) --no-print-directory handoff-views
 	python3 scripts/check_vt_share.py $(FLOW_RESULTS)/6_final.def
 	signoff run $(SIGNOFF) --out $(BUILD)/signoff/full -j 4 $(SIGNOFF_FLAGS)

@@ -1,6 +1,6 @@
 # Layout after placement: clock tree, routing, ECO, fill and GDS
 
-.PHONY: cts global-route detail-route eco final gds route check-clock-tree check-scan check-route-fails check-correlation
+.PHONY: cts global-route detail-route eco final gds route check-clock-tree check-scan check-route-fails check-correlation check-gating-timing
 
 include tools/route.mk
 
@@ -150,7 +150,27 @@ check-route-fails: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v $(SCAN_
 	printf '%s\n' -f $(abspath $(SCAN_DIR))/cells.f $(abspath $(SCAN_SOURCES) $(SCAN_DIR)/broken.v) > $(SCAN_DIR)/broken.f
 	! $(call scan_simulation,$(SCAN_DIR)/broken.f,$(SCAN_CHAINS),$(SCAN_DIR)/broken.log)
 	grep -h "differ" $(SCAN_DIR)/broken.log
-	@echo "the clock tree and scan checks fail on their bad cases"
+	! GATING_CORNER=SS GATING_LIBS="$(call correlation_libs,SS)" GATING_SDC=tests/checks/untimed_gates.sdc \
+	  GATING_ODB=$(FLOW_RESULTS)/6_final.odb GATING_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  $(LAYOUT) -exit -no_splash -threads 4 scripts/gating_timing.tcl > $(BUILD)/gating_timing_untimed.log 2>&1
+	grep -h "^FAIL gating timing: setup: only 0 of" $(BUILD)/gating_timing_untimed.log
+	@echo "the clock tree, scan and gating timing checks fail on their bad cases"
+
+# Clock gate enables at SS and FF
+# The enable flop to the gate's ENA pin, against the gate's own clock, on the
+# final SPEF. Every gate must be timed.
+GATING_TIMING_DIR := $(BUILD)/gating_timing
+
+$(GATING_TIMING_DIR)/%.log: $(FLOW_RESULTS)/6_final.def scripts/gating_timing.tcl $(FUNC_SDC)
+	@mkdir -p $(GATING_TIMING_DIR)
+	GATING_CORNER=$* GATING_LIBS="$(call correlation_libs,$*)" GATING_SDC=$(GATING_SDC) \
+	  GATING_ODB=$(FLOW_RESULTS)/6_final.odb GATING_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  $(LAYOUT) -exit -no_splash -threads 4 scripts/gating_timing.tcl > $@.partial 2>&1; \
+	  status=$$?; grep -h "^gating\|^FAIL" $@.partial; test $$status -eq 0
+	mv $@.partial $@
+
+GATING_SDC ?= $(FUNC_SDC)
+check-gating-timing: $(GATING_TIMING_DIR)/SS.log $(GATING_TIMING_DIR)/FF.log
 
 # Flow's final timing against the sign-off run's
 # One timer session for each mode and corner, on the final SPEF, as sign-off
