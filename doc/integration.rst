@@ -468,52 +468,130 @@ beats at any other time are ignored.
 Power
 =====
 
-Both figures are at the typical corner and 1.0 GHz, from the final netlist
-with its extracted parasitics. The memories have typical views only, and
-their share is an estimate.
+Every unit, the status unit and every memory clock are behind clock gates
+(the specification's clocking section), so an idle engine draws little more
+than its leakage. Both figures are at the typical corner and 1.0 GHz, from
+the final netlist with its extracted parasitics. The memories have typical
+views only, and their share is an estimate.
 
 .. list-table::
    :header-rows: 1
 
    * - Condition
-     - Total (mW)
-     - Memories (mW)
-     - Clock network (mW)
+     - Release 1.1 (mW)
+     - Release 1.2 (mW)
      - Source
-   * - workload (the sign-off's bench)
+   * - workload, total
      - 81.9
+     - WORKLOAD_TOTAL
+     - the sign-off's ``power`` check on each release's layout
+   * - workload, memories
      - 34.4
+     - WORKLOAD_MACRO
+     -
+   * - workload, clock network
      - 8.1
-     - the sign-off's ``power`` check on the layout of release 1.1
-   * - idle
+     - WORKLOAD_CLOCK
+     -
+   * - idle, total
      - 49.3
+     - 2.8
+     - ``make idle-power`` on each release's routed layout
+   * - idle, memories
      - 22.3
+     - 0.8
+     -
+   * - idle, clock network
      - 6.6
-     - ``make idle-power`` on the routed layout of release 1.1
+     - 0.9
+     -
 
 The workload figure includes the stated power of the memories (1.5 mW for
 each 128 x 64 and 256 x 64 macro and 2.5 mW for each 256 x 128, 12 mW in
-all), which the sign-off adds to their views. The idle figure does not, so
-the workload compares with it at 69.9 mW.
+all), which the sign-off adds to their views. The idle figure does not.
 
 Idle is one segment of random samples, then no beat offered for 4,000
 cycles, with every input holding its last value and ``err_valid`` and
 ``scan_en`` low. Its activity is a window of 1,000 cycles from a simulation
 of the routed netlist (``tests/power/idle_power_tb.sv``), read by
-``scripts/idle_power.tcl`` for every cell pin. The clock gates of the
-adaptation unit and the bin bank are closed, but the main path is not gated
-between segments: the counters and commutators of both transforms keep
-running and move stale data. On the layout of 9b08b53 that put 4.8 mW into
-the logic and added 2.9 mW to the registers, and the rest is the clock
-network and the registers' clock pins. The memories' views charge a fixed energy at every
-clock edge, enabled or not, so 21.5 mW of their 22.3 mW at idle is clock
-energy, and probably high. Neither figure counts glitches, because both
-simulations run without cell delays.
+``scripts/activity_power.tcl`` for every cell pin, and summed by memory, clock
+network and unit by ``scripts/power_units.py`` (a cell belongs to the unit
+of its name, else to the placement region that it stands in).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Idle power (mW)
+     - Release 1.1
+     - Release 1.2
+   * - each register file (delay line)
+     - 5.51
+     - 0.13
+   * - each 256 x 128 and the 256 x 64 memory
+     - 2.82
+     - 0.13
+   * - clock buffers and gates
+     - 6.55
+     - 0.85
+   * - ``intake``
+     - 0.67
+     - 0.27
+   * - ``fwd_fft``
+     - 5.34
+     - 0.04
+   * - ``bin_stage``
+     - 4.84
+     - 0.11
+   * - ``inv_fft``
+     - 7.69
+     - 0.05
+   * - ``tail``
+     - 1.05
+     - 0.18
+   * - ``adapt``
+     - 0.56
+     - 0.56
+   * - ``status`` and the rest
+     - 0.30
+     - 0.01
+   * - total (leakage)
+     - 49.31 (0.98)
+     - 2.84 (0.98)
+
+Of the 2.84 mW at idle, 0.98 mW is leakage (0.77 mW of it the memories'
+views), and most of the rest is the clock of the registers that must see a
+port or a request in the cycle it comes and so stay on the free clock: the
+intake's parser and history capture, the adaptation unit's sequencer and
+capture window, the error port, the tail's shadow taps and output flops,
+and the delay-line write stream. That is what holds the idle figure, and it
+lies well under the 15 mW aimed at. The memories' views charge a fixed
+energy at every clock edge, so with their clocks stopped only their leakage
+remains. Neither figure counts glitches, because both simulations run
+without cell delays.
+
+The workload is the sign-off's bench (back-to-back segments with updates),
+in which the engine idles only between segments, so gating saves less
+there: the units close for the gap between segments, and the memory clocks
+follow their writes and access windows. The workload's breakdown by unit
+was not made, because the sign-off's activity is its own; only its groups
+(memories, clock network, the rest) are given.
+
+Wake-up
+=======
+
+The top sees none. Every gate opens a cycle ahead of its unit's first data
+from a flag that the unit upstream already has, so the latency stays 135
+cycles, the segment time 2,117 and the adaptation latency the same, cycle
+for cycle, after any length of idle. The locked testbench checks these
+figures on the RTL and on the routed netlist, and the gating bench
+(``make gating``) checks, for the first history beat after a long idle and
+after resets with every gate closed, that every output equals that of a copy
+with every gate held open.
 
 What was checked
 ================
 
-Checked on the layout of release 1.1:
+Checked on the layout of release 1.2:
 
 * the pin table: every signal pin is an RTL port bit of the same direction on
   exactly one edge, the supply pins are there (``make pin-table``; the script
@@ -523,10 +601,7 @@ Checked on the layout of release 1.1:
   they have the lengths of the stitch report, and every stretch between two
   flops has an even number of inverters;
 * the idle power: every loaded net has its parasitics and every cell pin its
-  simulated activity. An estimate of the same netlist from static inputs
-  alone, with the gated clock trees stopped, read 42.7 mW against 50.2 mW on the
-  layout of 9b08b53, because it misses
-  the running transforms;
+  simulated activity, and the sum by unit equals the timer's total;
 * the workload power and the block's static drop: the sign-off's ``power``
   and ``ir`` checks, run on their own;
 * the Liberty views against the flat timing of the routed netlist, port by

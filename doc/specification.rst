@@ -549,6 +549,22 @@ memory's read data is held in its output register after its clock closes, so
 the data of the last read is still there when the reader takes it a cycle
 later.
 
+Clock tree through the gates
+----------------------------
+
+Each unit has one gate, never copied to its leaves. Global placement puts it
+among its sinks, inside its unit's region (the forward transform's at x = 49
+um, y = 60 um, the inverse transform's at 208, 23), and the tree builder
+builds the unit's subtree below it and balances the gated branches against
+the free ones. The memory gates are taken off the tree before it is built,
+placed beside their memories' clock pins and fed one level above the
+nearest leaf buffer of the free clock, each with a ``BUFx12`` to its pin, so
+a memory is clocked with the flops that write it and not a gate delay after
+them. The gates add one level to every gated branch: on the layout of release
+1.2 the insertion delay is 284.6 ps at SS and 184.1 ps at FF, with 29.7 and
+25.1 ps of skew to the flops and the memory clock pins (``make
+check-clock-tree``), against 350 and 80.
+
 Registers on the free clock
 ---------------------------
 
