@@ -483,15 +483,15 @@ views only, and their share is an estimate.
      - Source
    * - workload, total
      - 81.9
-     - WORKLOAD_TOTAL
+     - 65.7
      - the sign-off's ``power`` check on each release's layout
    * - workload, memories
      - 34.4
-     - WORKLOAD_MACRO
+     - 22.9
      -
    * - workload, clock network
      - 8.1
-     - WORKLOAD_CLOCK
+     - 6.7
      -
    * - idle, total
      - 49.3
@@ -569,12 +569,60 @@ energy at every clock edge, so with their clocks stopped only their leakage
 remains. Neither figure counts glitches, because both simulations run
 without cell delays.
 
-The workload is the sign-off's bench (back-to-back segments with updates),
-in which the engine idles only between segments, so gating saves less
-there: the units close for the gap between segments, and the memory clocks
-follow their writes and access windows. The workload's breakdown by unit
-was not made, because the sign-off's activity is its own; only its groups
-(memories, clock network, the rest) are given.
+The workload is the locked testbench's workload run (26,478 cycles of
+segments with an update), in which the engine idles only between segments,
+so gating saves less there: the units close for the gaps, and the memory
+clocks follow their writes and access windows. The sign-off gives only its
+total and groups, so ``make workload-power`` simulates the same run on the
+routed netlist and sums its power the same way as at idle. Its totals (70.04
+and 53.61 mW) leave out the 12 mW of stated memory power that the sign-off
+adds, and otherwise agree with the sign-off's within 0.1 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload power (mW)
+     - Release 1.1
+     - Release 1.2
+   * - each register file (delay line)
+     - 5.52
+     - 1.37
+   * - capture memory
+     - 2.82
+     - 0.38
+   * - working memories A and B, each
+     - 2.83
+     - 2.55
+   * - response memory
+     - 2.82
+     - 2.57
+   * - clock buffers and gates
+     - 8.15
+     - 6.71
+   * - ``intake``
+     - 0.86
+     - 0.82
+   * - ``fwd_fft``
+     - 9.47
+     - 8.82
+   * - ``bin_stage``
+     - 8.40
+     - 6.76
+   * - ``inv_fft``
+     - 11.05
+     - 10.13
+   * - ``tail``
+     - 1.75
+     - 1.78
+   * - ``adapt``
+     - 7.33
+     - 7.16
+   * - ``status`` and the rest
+     - 0.69
+     - 0.63
+   * - total (leakage)
+     - 70.04 (0.94)
+     - 53.61 (0.93)
 
 Wake-up
 =======
