@@ -149,6 +149,8 @@ check-own-fails:
 	! python3 scripts/power_units.py tests/checks/truncated_power.txt --def tests/checks/misplaced_unit.def \
 	  > $(BUILD)/own/truncated_power.log 2>&1
 	grep -q "^FAIL power by unit: only 1 instances" $(BUILD)/own/truncated_power.log
+	! python3 scripts/gated_sinks.py tests/checks/misplaced_unit.def > $(BUILD)/own/no_gates.log 2>&1
+	grep -q "^FAIL gated sinks: no clock gate" $(BUILD)/own/no_gates.log
 	@echo "the own checks fail on their bad cases"
 
 # Four-state reset check of the RTL

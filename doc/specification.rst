@@ -586,7 +586,9 @@ The delay lines' enable flops (``write_valid`` and ``read_open``) are the
 exception: they sit in the tail's domain, and the tail's HOLD keeps its
 clock running until both are low.
 
-These are about 2,000 of the 15,600 flops.
+On the layout of release 1.2 these are 822 of the 15,683 clock sinks, and
+the other 14,861 (the six memories' eight clock pins among them) sit behind
+the 48 gates (``make gated-sinks``).
 
 Reset and shift mode
 --------------------

@@ -1,7 +1,7 @@
 # Figures of the routed block for the integration notes: the pin table of the
 # hand-off abstract and the power at idle.
 
-.PHONY: pin-table idle-power workload-power
+.PHONY: pin-table idle-power workload-power gated-sinks
 
 # Pin table
 doc/pin_table.rst: $(HANDOFF)/$(TOP).lef scripts/pin_table.py rtl/req_engine.v
@@ -76,4 +76,8 @@ $(WORKLOAD_DIR)/power.log: $(WORKLOAD_DIR)/activity.saif scripts/activity_power.
 	mv $@.partial $@
 
 workload-power: $(WORKLOAD_DIR)/power.log
+
+# Clock gates of the routed layout and the sinks behind each
+gated-sinks: $(FLOW_RESULTS)/6_final.def
+	python3 scripts/gated_sinks.py $< | tail -1
 
