@@ -22,6 +22,7 @@ module adapt_bins_active (
   req_adapt #(.TAIL_TAPS(2)) adapt (
     .clk               (clk),
     .rst               (rst),
+    .rst_early         (rst),
     .test_enable       (test_enable),
     .seg_start         (seg_start),
     .cap_valid         (cap_valid),

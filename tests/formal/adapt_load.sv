@@ -58,6 +58,7 @@ module adapt_load_check (
   req_adapt_mutant #(.TAIL_TAPS(2)) adapt (
     .clk               (clk),
     .rst               (rst_q),
+    .rst_early         (rst),
     .test_enable       (1'b0),
     .seg_start         (seg_start_q),
     .cap_valid         (cap_valid_q),
@@ -88,10 +89,14 @@ module adapt_load_check (
 
   localparam [3:0] STEP_LOAD = 4'd1;
 
+  // The reset is held for two cycles, so that the clock gate, whose enable
+  // flop follows the early reset, opens for an edge with the reset high.
+  reg warming = 1'b0;
   reg started = 1'b0;
 
   always @(posedge clk) begin
-    started <= 1'b1;
+    warming <= 1'b1;
+    started <= warming;
   end
 
   // Load pipeline of the unmutated unit, from the same counter
@@ -227,7 +232,7 @@ module adapt_load_check (
     end
 
     // Registers behind the clock gate take data only when it is open.
-    if (started && adapt.u_clock_gate.enable) begin
+    if (started && adapt.u_clock_gate.open) begin
       // transform reads
       if (adapt.u_fft.capture_valid && !adapt.u_fft.capture_memory_b) begin
         assert (fresh);

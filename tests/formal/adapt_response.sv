@@ -58,6 +58,7 @@ module adapt_response_check (
   req_adapt #(.TAIL_TAPS(2)) adapt (
     .clk               (clk),
     .rst               (rst_q),
+    .rst_early         (rst),
     .test_enable       (1'b0),
     .seg_start         (seg_start_q),
     .cap_valid         (cap_valid_q),

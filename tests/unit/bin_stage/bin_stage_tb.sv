@@ -10,6 +10,7 @@ module bin_stage_tb;
 
   // ports
   logic                 rst;
+  logic                 rst_early;
   logic                 z_valid;
   logic                 z_first;
   logic                 z_seg;
@@ -36,9 +37,11 @@ module bin_stage_tb;
   ) dut (
     .clk           (clk),
     .rst           (rst),
-    .rst_early     (rst),
+    .rst_early     (rst_early),
     .test_enable   (1'b0),
     .wake          (1'b1),
+    .v_soon        (),
+    .v_seg_soon    (),
     .z_valid       (z_valid),
     .z_first       (z_first),
     .z_seg         (z_seg),
@@ -124,6 +127,8 @@ module bin_stage_tb;
       @(negedge clk);
       check(cycle);
       drive(stimulus[cycle]);
+      // The early reset leads the reset by one cycle, as in the engine.
+      rst_early = (cycle + 1 < DEPTH) ? stimulus[cycle + 1][110] : 1'b0;
       if (stimulus[cycle][109])
         break;
       cycle++;
