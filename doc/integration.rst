@@ -12,9 +12,9 @@ and the top sees the block through its LEF abstract and its SS and FF
 Liberty views. Port functions are in :doc:`interface`.
 
 The measured figures on this page come from the routed layout of release
-1.1, built by commit fcbb899 and again by the release commit: its hand-off
-views, the flow's own logs, the sign-off's checks of
-the same layout and ``make idle-power``. Each section says which. The port
+1.2, built by the record run of 7f984ea and again by the release commit: its
+hand-off views, the flow's own logs, the sign-off's checks of the same
+layout, ``make idle-power`` and ``make workload-power``. Each section says which. The port
 budgets are the constraints', and the latency and the configuration are the
 specification's.
 
@@ -95,10 +95,12 @@ east-west, cross the row and drop V9 vias onto every M9 strap they pass. A
 Pad strap over an engine meets all 46 of its supply straps, so the engine's x
 position does not matter to the grid.
 
-The sign-off's ``ir`` check on the layout of release 1.1 feeds each net at its
-23 M9 straps as ideal supplies and measured a static drop of 0.76% (5.32 mV)
-on ``VDD`` and 0.79% (5.55 mV) on ``VSS`` at the workload's power, against a
-limit of 2% a rail, both beside delay line 0. The top's own drop comes on top of that, and so does the
+The sign-off's ``ir`` check on the layout of release 1.2 feeds each net at its
+23 M9 straps as ideal supplies and measured a static drop of 0.66% (4.60 mV)
+on ``VDD`` and 0.62% (4.34 mV) on ``VSS`` at the workload's power, against a
+limit of 2% a rail, both at the clock buffer of working memory B on the
+north edge. Release 1.1 read 0.76% and 0.79% beside delay line 0, whose
+clocks now stop between accesses. The top's own drop comes on top of that, and so does the
 drop along each M9 strap between the Pad straps that feed it, so the Pad
 straps should cross the engines at a short pitch.
 

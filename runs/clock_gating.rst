@@ -78,3 +78,31 @@ file lists the memory models' pins as nets of their own, which matched no
 net of the netlist, and the script's coverage check failed on them
 (``only 73362 of 74718 nets of the SAIF file matched the netlist``). It now
 reads the engine's own nets only, and matched all 74,079 on the 1.1 layout.
+
+Record runs
+===========
+
+The first ``make signoff-record``, on a clean checkout of 0eb8fdf, built the
+same layout (its final DEF equals the one above byte for byte) and passed
+every check but ``rebuilt``, because the committed Liberty views were still
+those of release 1.1::
+
+  FAIL  rebuilt      1 of 3 items passed, 0 s
+  PASS  slack        42 of 42 items passed, 722 s
+  PASS  power        3 of 3 items passed, 818 s
+  PASS  mutants      2 of 2 items passed, 1864 s
+  figures: ... cell_area_um2=11330 wire_length_um=4.2054e+05 power_mw=65.738 period_ns=1 setup_slack_ns=0.039275 hold_slack_ns=0.006278 ...
+  SIGNOFF FAIL req_engine (not signed off): 27 passed; failed: rebuilt; not applicable: lock, frozen, antenna, levels, faults, record
+
+The views that it built were committed (e4573cd), and the record run was
+repeated on 7f984ea
+(``release_1_2.rst``). The mutant draw of the gated RTL kept the six
+survivors of release 1.1, which the proofs of ``make formal`` settle, and
+found no new one.
+
+A run of the test command on a clean checkout of 249c315 then failed two of
+its twelve steps: the transform bench did not connect the new look-ahead
+outputs, and three mutant proofs did not read ``req_domain_gate.v`` nor give
+the unit its early reset. The load-step proof also needed its reset held
+for two cycles, because the registered gate enable opens one cycle after the
+early reset. These are fixed in the benches and proofs, not in the design.

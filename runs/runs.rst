@@ -259,3 +259,42 @@ adjusted capacity, which detailed routing resolved with no violation.
      - 55.3%
      - 9.7%
      - ``release_1_1.rst`` (1b9ca2d, the layout of fcbb899 built again)
+   * - gating_first
+     - 2
+     - clock tree (flow), memory gates left on the tree
+     - not counted
+     - 30,717
+     - +10.5 (flow, after the tree)
+     - 0.00
+     - 6.0 at FF (flow, after 2,504 hold buffers)
+     - not routed
+     - not routed
+     - 55.6%
+     - not measured
+     - ``clock_gating.rst`` (a delay line's read clock at 436 ps)
+   * - record_1_2a
+     - 2
+     - GDS, whole sign-off with --record (SIGNOFF FAIL: rebuilt only)
+     - 66,798
+     - 30,717
+     - +39.3
+     - 0.00
+     - +6.3 at FF
+     - 0
+     - 0
+     - 55.1%
+     - 8.3%
+     - ``clock_gating.rst`` (0eb8fdf; the views of 1.1 were still committed)
+   * - record_1_2
+     - 2
+     - GDS, whole sign-off with --record (SIGNOFF PASS)
+     - 66,798
+     - 30,717
+     - +39.3
+     - 0.00
+     - +6.3 at FF
+     - 0
+     - 0
+     - 55.1%
+     - 8.3%
+     - ``excerpts/signoff_7f984ea.txt``, in ``release_1_2.rst``
