@@ -162,9 +162,13 @@ Each hand-off SDC is the block's own constraints of that mode, in ps and fF,
 with the register that the port budgets count from written out. It sources
 nothing and names no file of the build machine, so a top can read it as it
 stands. Note that OpenSTA, given the shift SDC, leaves the registers behind
-the block's clock gates unclocked (see below). The sign-off times them. On
-the layout of release 1.1 the worst hold in shift at FF (+5.8 ps) lies on a
-register outside the gates, and plain sta reads the same figure.
+the block's clock gates unclocked (see below), and since release 1.2 that is
+14,861 of the 15,683 clock sinks. The sign-off times them. A top that times
+the block's inside in shift must hold the scan flops' SE pins high in place
+of ``scan_en``, as ``make handoff`` does: it then reads the sign-off's worst
+hold in shift exactly (+22.1 ps at SS and +6.3 ps at FF, on a scan input
+behind the bin stage's gate), where plain sta on the SDC as written reads
++32.0 ps at SS on one of the few registers outside the gates.
 
 There is one Liberty view per corner, and it holds the arcs of both modes.
 The top's sign-off loads a block's Liberty by corner whatever the mode, so

@@ -22,9 +22,11 @@ The record run rebuilt the design from synthesis to GDS, ran the own checks
 on the routed layout, built the views for the rebuilt check and ran the
 whole sign-off with ``--record``, which wrote ``runs/signoff.csv``. Its
 checkout stood apart from the locked files, so its lock check was not
-applicable; the release run's checkout stands beside them. The release
-commit adds only documents and recorded figures to 7f984ea, so both runs
-build the same layout. An earlier record run, of 0eb8fdf, failed only the
+applicable; the release run's checkout stands beside them. The commits
+after 7f984ea add the count of gated sinks, mend two unit benches and three
+mutant proofs for the gated RTL, hold the scan flops' SE pins in the
+hand-off slack check of shift, and add documents, so both runs build the
+same layout. An earlier record run, of 0eb8fdf, failed only the
 rebuilt check, because the views of 1.1 were still committed
 (``clock_gating.rst``).
 
@@ -34,7 +36,7 @@ Verdict lines
 The record run (``excerpts/signoff_7f984ea.txt``)::
 
   PASS  rebuilt      3 of 3 items passed, 0 s
-  PASS  equiv        6 of 6 items passed, ...
+  PASS  equiv        6 of 6 items passed, 320 s
   PASS  slack        42 of 42 items passed, 878 s
   PASS  power        3 of 3 items passed, 890 s
   PASS  gatesim      24 of 24 items passed, 1470 s
@@ -56,7 +58,8 @@ The own checks of the record run (``excerpts/own_checks_7f984ea.txt``)::
   XCHECK PASS
   gating: 9 passed, 0 failed, 0 without a verdict
 
-RELEASE_RUN
+The release run of the release commit, and its hand-off run, are recorded
+here once they have run.
 
 Figures
 =======
