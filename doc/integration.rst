@@ -234,7 +234,7 @@ that launch into or capture from the engine's ports: the clock must reach an
 engine's pin earlier than those registers by the engine's mean insertion
 delay. The port timing of the hand-off views in each mode and the clock
 insertion at each corner, which ``make views`` generates for the layout of
-release 1.1, are:
+release 1.2, are:
 
 .. include:: ../views/port_timing.rst
 
@@ -645,7 +645,7 @@ with every gate held open.
 What was checked
 ================
 
-Checked on the layout of release 1.2:
+Checked on the layout of release 1.2 (the release run of 3cee54a):
 
 * the pin table: every signal pin is an RTL port bit of the same direction on
   exactly one edge, the supply pins are there (``make pin-table``; the script

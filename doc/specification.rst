@@ -595,8 +595,8 @@ Reset and shift mode
 
 A reset opens every domain gate one cycle after ``rst_early`` rises and
 keeps it open until one cycle after the logic's reset falls, so the 16-cycle
-minimum is unchanged: a gated unit sees at least 14 edges with its reset
-high, against the 14-cycle bin stage it must clear. The memories need no
+minimum is unchanged: a gated unit sees every edge at which its reset is
+high, at least 16 of them, against the 14-cycle bin stage it must clear. The memories need no
 reset, and the response memory's initialization opens its gate from the
 initialization step.
 

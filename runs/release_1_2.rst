@@ -58,8 +58,38 @@ The own checks of the record run (``excerpts/own_checks_7f984ea.txt``)::
   XCHECK PASS
   gating: 9 passed, 0 failed, 0 without a verdict
 
-The release run of the release commit, and its hand-off run, are recorded
-here once they have run.
+The release run, on a clean checkout of the release commit 3cee54a beside
+the locked files (``excerpts/signoff_3cee54a.txt``), with the same figures
+as the record run and its own checks passing with the same lines::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  rebuilt      3 of 3 items passed, 0 s
+  PASS  equiv        6 of 6 items passed, 195 s
+  PASS  slack        42 of 42 items passed, 654 s
+  PASS  rtl          7 of 7 items passed, 1231 s
+  PASS  gatesim      24 of 24 items passed, 1476 s
+  PASS  drc          3 of 3 items passed, 1552 s
+  PASS  mutants      2 of 2 items passed, 1775 s
+  PASS  record       18 of 18 items passed, 0 s
+  figures: ... cell_area_um2=11330 wire_length_um=4.2054e+05 power_mw=65.738 period_ns=1 setup_slack_ns=0.039275 hold_slack_ns=0.006278 ...
+  SIGNOFF PASS req_engine: 30 passed; not applicable: frozen, antenna, levels, faults
+  PASS timing correlation: 8 figures within 2.0 ps
+
+``make handoff`` on the same checkout, after the sign-off::
+
+  handoff check: 0 failures
+  PASS port timing: 960 arcs, none more than 2 ps from the flat timing
+  PASS timing correlation: 8 figures within 2.0 ps
+
+Its LEF and Liberty views equal the committed ones, and ``make views`` wrote
+the port-timing table of the integration notes from them.
+
+The test command (``.ci/run``, with an empty ``HOME``) passed on a clean
+checkout of the release commit: ``12 passed, 0 failed`` in 525 s.
+
+Release 1.1 was built again from a clean checkout of 1b9ca2d, to GDS and
+through ``make idle-power`` (49.31 mW, the figure it released), for the
+power by unit of the tables above.
 
 Figures
 =======

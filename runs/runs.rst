@@ -298,3 +298,16 @@ adjusted capacity, which detailed routing resolved with no violation.
      - 55.1%
      - 8.3%
      - ``excerpts/signoff_7f984ea.txt``, in ``release_1_2.rst``
+   * - release_1_2
+     - 2
+     - GDS, whole sign-off with --release (SIGNOFF PASS), hand-off
+     - 66,798
+     - 30,717
+     - +39.3
+     - 0.00
+     - +6.3 at FF
+     - 0
+     - 0
+     - 55.1%
+     - 8.3%
+     - ``release_1_2.rst`` (3cee54a, the layout of 7f984ea built again)
