@@ -260,3 +260,68 @@ held. The faults below were shown and are fixed.
      - minor
      - The counter is reset.
      - ``make gating``
+
+Clipping monitor of release 1.3
+===============================
+
+The ECO plan of release 1.3 (specification, section Release 1.3: clipping
+monitor as an ECO) was read before the RTL patch was written, by a reader
+with no part in it, who worked the listed cases cycle by cycle against the
+1.2 RTL: clips in s - 4 to s - 2 around a packet, clips while a packet is
+sent and back-to-back packets, zero to two clips a beat and the count at 127,
+a request at idle with the status gate closed, reset at the minimum, an abort
+by a configuration beat, shift mode, both gates' spans, and the estimates. The
+cycle logic held in every case. The faults were in what the plan left out
+and in three of its sentences.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The plan patched the RTL only. The model and the 1.2 vectors still
+       expect zero in the new bits, so ``tones``, which saturates 768 samples
+       between its packets at cycles 16,703 and 37,917, would fail on the
+       patched RTL (0xA041 for the expected 0xA001).
+     - serious
+     - The model gains the fields behind a release switch, the 1.3 vectors
+       are generated from it, and the status packet table gives the fields
+       from release 1.3.
+     - 1.3 bench (``make eco-design``), run ``clips``, which starts with the
+       ``tones`` scenario
+   * - C2
+     - No gating case clips a sample, so the assertion that the status gate
+       is open whenever ``clip_event`` is non-zero, and the comparison of the
+       new flops against the gates-open copy, would never be exercised.
+     - serious
+     - A gating case with clips in a segment's last beats followed by a long
+       idle, clips around a packet, two clips a beat, more than 127 clips
+       and a request at idle.
+     - ``make eco-gating``, case ``gating_clips``
+   * - C3
+     - The plan said that reset clears the tail's flops two cycles before the
+       take history. ``clip_beat``, ``clip_event``, ``count_clip`` and
+       ``take_history`` all clear on the logic reset, at the same edge.
+     - minor
+     - Sentence corrected; the conclusion (no clip is counted after a reset)
+       stands.
+     - bench run ``clips`` (reset in mid-count)
+   * - C4
+     - The last ``y_soon`` is four cycles before the last ``total_valid``,
+       not five.
+     - minor
+     - Corrected; the tail gate stays open 67 edges after the last beat.
+     - ``make eco-gating``
+   * - C5
+     - The reason given against a count in the tail (the tail cannot see the
+       packet decision in time) is wrong: ``status_valid`` reaches it in
+       s - 1, when a count there would hold exactly the clips up to s - 3.
+     - minor
+     - The reason is now the tail's gate, which is closed for a packet at
+       idle.
+     - review only

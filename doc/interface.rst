@@ -195,12 +195,19 @@ A status packet is four consecutive beats with ``out_status`` high.
      - protocol errors
    * - 3
      - underruns
-     - freeze in bit 0
-   
+     - clipped samples in bits 7:1 (from release 1.3), freeze in bit 0
+
 Event flags: bit 0 update completed, 1 protocol error, 2 underrun, 3 status
-request, 4 window skipped, 5 window discarded. The counters are 8 bits wide,
-count from reset and stop at 255. The flags cover the events since the
-previous packet.
+request, 4 window skipped, 5 window discarded, 6 output clipped (from release
+1.3). The five event counters are 8 bits wide, count from reset and stop at
+255. The flags cover the events since the previous packet.
+
+From release 1.3, beat 3 bits 7:1 count the output samples clipped since the
+previous packet, stopping at 127, and flag 6 is set when that count is not
+zero. A sample is clipped when its rounded value lies outside -128 to 127
+and the saturation replaces it, so a data beat clips zero, one or two
+samples, and a clip is an event of its output beat's cycle. Clips raise no
+packet. Releases 1.0 to 1.2 send zero in these bits.
 
 Updates, protocol errors, underruns and status requests raise a packet. Let E
 be the cycle of such an event: the offending beat's cycle, the empty take
@@ -208,7 +215,8 @@ slot, the status-request beat's cycle, or the cycle of the update's last
 shadow write. The packet's first beat is in the first cycle s with s >= E + 3
 in which none of s to s + 3 is a data cycle already due (a take in cycle t
 makes t + 135 to t + 138 data cycles) and no earlier packet is still being
-sent. A packet reports exactly the events of cycles up to s - 3, and the set
+sent. A packet reports exactly the events of cycles up to s - 3 that the
+previous packet did not report, clipped output beats included, and the set
 number and freeze as they were in cycle s - 3.
 
 Error return
@@ -254,6 +262,8 @@ Where requests meet
      - both are counted and flagged in the same packet
    * - an event while a packet is being sent
      - reported in the next packet if it is later than s - 3 of the current one
+   * - clipped beats in s - 2 and s - 1 before a packet (from release 1.3)
+     - counted and flagged in the next packet, never in both
 
 Reset
 =====

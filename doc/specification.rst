@@ -374,6 +374,21 @@ beats already due (a new-data take at t makes t + 135 to t + 138 data cycles)
 and of the previous packet. During a segment the output stream is full, so
 packets go out in the gap of about 72 cycles between two segments' outputs.
 
+Clipping monitor
+----------------
+
+From release 1.3 each packet also tells the chip's gain control how often
+the engine's output saturated. An output sample is clipped when its rounded
+value lies outside -128 to 127 and the saturation replaces it, so a data beat
+clips zero, one or two samples. Beat 0 sets event flag bit 6 when at least
+one sample was clipped since the previous packet, and beat 3 carries the
+number of clipped samples in bits 7:1, stopping at 127 (bit 0 stays the
+freeze bit). A clip counts in the cycle of its output beat and joins the
+same window as the other events: the packet whose first beat is in cycle s
+reports the clips of output beats up to s - 3, and the count then starts
+again from the clips after s - 3. A clip raises no packet, and reset clears
+the count. Releases before 1.3 send these bits as zero.
+
 Reset
 =====
 
@@ -760,6 +775,147 @@ The register files draw about 7 mW each on the workload and sit in the
 north-east corner, so they get M7 straps of their own at 2.7 um with a
 connection to M8. With them the static drop is 0.8% on each rail, against
 2.4% without (``runs/ir_drop.rst``).
+
+Release 1.3: clipping monitor as an ECO
+=======================================
+
+Release 1.2 was handed off before the clipping monitor was asked for, so the
+monitor enters as a functional ECO on the routed 1.2 database. The RTL,
+scripts and vectors of 1.2 stay as they are and still build that database.
+The RTL change is a patch in ``eco/`` that ``make`` applies to a copy, and a
+scripted stage adds its logic to the routed layout. Ports, pins, memories,
+outline, data path, the latency of 135 cycles, the segment time of 2,117 and
+the adaptation time of 15,677 do not change.
+
+Where the count lives
+---------------------
+
+Saturation is decided in the tail at the east edge (``u_tail.u_sum_first``
+and ``u_sum_second``, near x = 241 um, y = 80 um), while the status unit sits
+in the north, west of the capture memory (x = 90 to 108 um, y = 106 to
+124 um), about 175 um of wire away. The count lives in the status unit beside
+the other event counters, so it is read in the same cycle and covers the same
+window as they do, and the tail only reports clips. We considered keeping the
+count in the tail and writing it into the status beats as they pass its
+output mux, which needs no crossing. It was not taken, because a packet at
+idle comes while the tail's gate is closed, so a count behind that gate could
+not be read and restarted by it, and putting it on the free clock would cost
+idle power for a count that changes only with output beats.
+
+The tail gets two pairs of flops, one bit per output lane, in its own
+domain:
+
+``clip_beat``
+  loaded at the edge that loads the output port, so in cycle c it holds the
+  clips of the data beat in ``out_data`` in cycle c. It is the overflow of
+  each lane's saturation while ``total_valid`` is high, and zero otherwise.
+
+``clip_event``
+  ``clip_beat`` one cycle later (cycle c + 1).
+
+The status unit takes ``clip_event`` as an event of port cycle c, exactly
+as it takes the intake's events one cycle after their port cycle. In the
+decision cycle s - 2 it sees the clips of port cycles up to s - 3, so
+``flags_due`` bit 6 (``|clip_event`` or the pending clip flag) goes into beat
+0. A new register ``count_clip`` (7 bits) adds 0, 1 or 2 each cycle and
+stops at 127. In cycle s - 1, when the counters are read for beats 1 to 3,
+``count_clip`` goes into ``words_waiting`` bits 7:1 (beat 3) and is loaded
+with the clips of that cycle's ``clip_event`` (port cycle s - 2) instead of
+being cleared, so that no clip is lost or counted twice. The clip flag is
+pending like the other non-raising flags and is cleared by the packet's
+start. The crossing, ``clip_event`` to the count, is flop to flop in one
+cycle, with repeaters as needed.
+
+Clock gate
+----------
+
+The status gate closes when nothing is due, so a clip must never arrive
+behind a closed gate. It cannot, because every output beat comes from a
+take, and a take keeps the gate open. A take in port cycle t sits in
+``take_history`` until cycle t + 136, so ``busy`` opens the gate for the
+edges at the ends of cycles t + 137 to t + 140 (one cycle to the enable flop
+and the HOLD of 3). The take's last beat leaves the port in t + 138, and its
+``clip_event`` is counted at the end of t + 139, one edge before the gate can
+close. A reset clears ``clip_beat``, ``clip_event``, ``count_clip`` and
+the take history at the same edge, at which every gate is open, so no clip
+is counted after it. We add no
+wake: a wake from the tail would never be the only reason for an open gate,
+and it would be logic that no test can tell apart from its absence. The
+gating bench asserts instead that the status gate is open at every edge at
+which ``clip_event`` is non-zero.
+
+The tail's new flops sit behind the tail's own gate, which is open for every
+output beat and at least 60 edges after the last one (its HOLD of 71 runs
+from the last ``y_soon``, four cycles before the last ``total_valid``). No
+gate is added. Reset opens both gates as before, and ``count_clip``, the
+clip flag, ``clip_beat`` and ``clip_event`` reset with the logic. In shift
+mode the new flops are scan flops on the chains like every other flop.
+
+Registers and cells
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Change
+     - Domain
+   * - ``u_tail.clip_beat[1:0]``, ``u_tail.clip_event[1:0]``
+     - added
+     - tail gate
+   * - ``u_status.count_clip[6:0]``, ``u_status.pending_flags[6]``
+     - added
+     - status gate
+   * - ``u_status.words_waiting[7:1]``
+     - next state takes ``count_clip`` where it took zero
+     - status gate
+   * - ``u_status.status_data[6]``
+     - next state takes the clip flag in beat 0
+     - status gate
+
+We expect 12 flops and about 60 gates of new logic (the two overflow tests,
+the saturating count with its load and the flag), 10 to 20 repeaters for the
+two nets that cross the die, and a few hold buffers at the fast corner, so
+90 to 120 cells added. About 10 to 20 cells of the old next-state logic of
+``words_waiting`` and ``status_data[6]`` fall away. No existing cell needs a
+new size, and none moves. About 140 nets are routed again: the nets of the
+new cells, the nets that gain a load (the old nets that the new logic
+reads, two clock leaves, the scan enable and the two chain links) and those
+that lose one.
+
+Into the 1.2 layout
+-------------------
+
+The ECO stage starts from the routed 1.2 database that ``make`` builds:
+
+1. Synthesize the patched RTL with the 1.2 synthesis script.
+2. Compare the 1.2 and the patched netlist. A net of the patched netlist
+   that is made by the same gates from the same registers, ports and
+   memories as a net of 1.2 is taken to be that net, which the routed
+   database still holds at the driver of the same name. A register whose
+   next-state net has no such equal is changed, and a register that 1.2
+   lacks is added.
+3. Build the fan-in cone of each changed and added register in the database,
+   from the patched netlist, down to the first nets that 1.2 already has.
+   Connect it to the register's D pin and remove the cells that then drive
+   nothing.
+4. Add the new registers as scan flops. Each is clocked from the nearest
+   leaf net of its domain's subtree (the tail's or the status unit's gate),
+   takes ``scan_en`` from the nearest scan-enable net and joins the chain of
+   its nearest chained flop, after it.
+5. Place the new cells at the centre of their connections and legalize them
+   with every other cell locked, in gaps that the fill held. Repair slew and
+   hold on the changed nets only, and stop if any cell of 1.2 moved or
+   changed.
+6. Route incrementally: destroy the wires of every net whose pins changed,
+   route those nets again, put the fill back and write the database and GDS.
+
+The layout has no spare cells, so the ECO changes base layers in the rows
+that take new cells, and every metal from M1 to M7 that the rerouted nets
+use. The release record lists them. The sign-off configuration of the ECO
+(``signoff/req_engine_eco.toml``) compares the result with the 1.2 database
+and keeps ports, pins, pin order, outline, placement and the clock tree,
+except for the cells that the patch removes and the flops that it adds.
 
 Levels
 ======
