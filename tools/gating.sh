@@ -18,9 +18,19 @@ if [ ! -f "$rtl/req_engine.v" ]; then
 fi
 rtl=$(cd "$rtl" && pwd)
 
-cases=$(cd "$root/tests/cases" && ls -d gating_* 2>/dev/null)
+# The bench and vectors of another release can be named (GATING_BENCH, GATING_CASES).
+bench=${GATING_BENCH:-$root/tests/gating/req_gating_tb.sv}
+case_root=${GATING_CASES:-$root/tests/cases}
+if [ ! -f "$bench" ] || [ ! -d "$case_root" ]; then
+  echo "gating: no bench $bench or no vectors in $case_root" >&2
+  exit 2
+fi
+bench=$(cd "$(dirname "$bench")" && pwd)/$(basename "$bench")
+case_root=$(cd "$case_root" && pwd)
+
+cases=$(cd "$case_root" && ls -d gating_* 2>/dev/null)
 if [ -z "$cases" ]; then
-  echo "gating: no gating_* cases in tests/cases" >&2
+  echo "gating: no gating_* cases in $case_root" >&2
   exit 2
 fi
 
@@ -30,7 +40,7 @@ mkdir -p "$out" || exit 2
 # The design's own file list, taken from the RTL folder under test
 list=$out/files.f
 {
-  echo "$root/tests/gating/req_gating_tb.sv"
+  echo "$bench"
   echo "$root/tests/xcheck/icg_model.v"
   ls "$root"/models/*.v
   python3 -c 'import json, sys; print("\n".join(f.split("/")[-1] for f in json.load(open(sys.argv[1]))["files"]))' \
@@ -52,7 +62,7 @@ for name in $cases; do
   (
     cd "$out" &&
     exec poppy sim -f "$list" --top req_gating_tb -G TAIL_TAPS="$taps" \
-      +test="$name" +cases="$root/tests/cases" \
+      +test="$name" +cases="$case_root" \
       --seed "$seed" --threads 2 --build-threads 2
   ) > "$log" 2>&1
   status=$?
@@ -62,7 +72,7 @@ for name in $cases; do
 
   # A gate or signal that the bench names and the RTL lacks stops the
   # elaboration, and then no case can run.
-  missing=$(grep -m 1 "req_gating_tb.sv:[0-9]*: error: .* is not declared in the scope that the path reaches" "$log")
+  missing=$(grep -m 1 "$(basename "$bench"):[0-9]*: error: .* is not declared in the scope that the path reaches" "$log")
   if [ -z "$verdict" ] && [ -n "$missing" ]; then
     echo "GATING FAIL the RTL lacks a name that the bench checks: ${missing#"$root/"} (log $log)"
     exit 1
