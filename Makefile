@@ -19,7 +19,7 @@ RTL_FILES   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 comma := ,
 space := $(subst ,, )
 
-.PHONY: all synth frozen-pins floorplan place equivalence early check-floorplan check-vt check-own-fails signoff-design check-model check-units xcheck check signoff signoff-record clean FORCE
+.PHONY: all synth frozen-pins floorplan place equivalence early check-floorplan check-vt check-own-fails signoff-design check-model check-units xcheck check signoff signoff-record eco-signoff clean FORCE
 all: place
 
 # Content stamps
@@ -179,7 +179,7 @@ check-units:
 
 # The test command: every step runs, and the last line counts them
 CHECK_STEPS := signoff-design check-model check-units xcheck gating formal place equivalence early \
-  check-floorplan check-vt check-own-fails
+  check-floorplan check-vt check-own-fails eco-design
 
 check:
 	@passed=0; failed=0; \
@@ -192,7 +192,7 @@ check:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(STAMPS) $(EQ_DIR) $(BUILD)/signoff
+	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(STAMPS) $(EQ_DIR) $(BUILD)/signoff $(BUILD)/eco
 
 # Layout after placement, and the hand-off views
 include flow/route.mk
@@ -200,9 +200,11 @@ include flow/handoff.mk
 include flow/integration.mk
 include flow/picture.mk
 include flow/hold.mk
+include flow/eco.mk
 
 # Whole sign-off on the routed layout, with the own checks that it leaves out
-# and the flow's timing against it
+# and the flow's timing against it, then the same for the ECO of release 1.3
+# on that layout. One sign-off runs at a time.
 SIGNOFF_FLAGS ?=
 # The hand-off views are built first, for the sign-off's rebuilt check.
 signoff: gds check-clock-tree check-gating-timing check-scan check-floorplan check-vt xcheck gating
@@ -210,6 +212,13 @@ signoff: gds check-clock-tree check-gating-timing check-scan check-floorplan che
 	python3 scripts/check_vt_share.py $(FLOW_RESULTS)/6_final.def
 	signoff run $(SIGNOFF) --out $(BUILD)/signoff/full -j 4 $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory check-correlation
+	$(MAKE) --no-print-directory eco-signoff
+
+eco-signoff: eco-gds eco-check-edits eco-check-clock-tree eco-check-gating-timing eco-check-scan eco-check-floorplan eco-check-vt \
+  eco-xcheck eco-gating
+	$(MAKE) --no-print-directory eco-handoff-views
+	signoff run $(ECO_SIGNOFF) --out $(BUILD)/signoff/eco_full -j 4 $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory eco-check-correlation
 
 signoff-record: SIGNOFF_FLAGS += --record
 signoff-record: signoff

@@ -17,8 +17,10 @@ HANDOFF_HELD_func  :=
 HANDOFF_HELD_shift := scan_en
 
 # The views follow the bytes of the routed layout. They don't rebuild it:
-# run make gds first.
-ROUTED := $(foreach suffix,odb def v sdc gds,$(FLOW_RESULTS)/6_final.$(suffix))
+# run make gds first. ROUTED_RESULTS can name the results of another layout
+# of the same block.
+ROUTED_RESULTS ?= $(FLOW_RESULTS)
+ROUTED := $(foreach suffix,odb def v sdc gds,$(ROUTED_RESULTS)/6_final.$(suffix))
 
 $(HANDOFF_WORK)/routed.sha: FORCE
 	@mkdir -p $(HANDOFF_WORK)
@@ -33,10 +35,10 @@ handoff_libs = $(foreach vt,$(SYNTH_VTS),$(foreach group,INVBUF SIMPLE AO OA SEQ
 
 # Layout copies
 $(HANDOFF)/$(TOP).gds: $(HANDOFF_WORK)/routed.sha
-	cp $(FLOW_RESULTS)/6_final.gds $@
+	cp $(ROUTED_RESULTS)/6_final.gds $@
 
 $(HANDOFF)/$(TOP).v: $(HANDOFF_WORK)/routed.sha
-	cp $(FLOW_RESULTS)/6_final.v $@
+	cp $(ROUTED_RESULTS)/6_final.v $@
 
 # Parasitics
 # The open extractor reads the routed DEF with the platform's rules, as the
@@ -57,7 +59,7 @@ $(HANDOFF_SPEFS) &: $(HANDOFF_WORK)/routed.sha flow/extract.tcl
 	rm -f $(HANDOFF_SPEFS)
 	TECH_LEF=$(HANDOFF_TECH_LEF) SC_LEF="$(HANDOFF_CELL_LEFS)" ADDITIONAL_LEFS="$(HANDOFF_MEMORY_LEFS)" \
 	  SET_RC_TCL=$(word 1,$(HANDOFF_RULES)) RCX_RULES=$(word 2,$(HANDOFF_RULES)) \
-	  EXTRACT_DEF=$(FLOW_RESULTS)/6_final.def EXTRACT_SPEF=$(HANDOFF_WORK)/routed.spef \
+	  EXTRACT_DEF=$(ROUTED_RESULTS)/6_final.def EXTRACT_SPEF=$(HANDOFF_WORK)/routed.spef \
 	  $(HANDOFF_EXTRACT) -exit -no_splash -threads $(THREADS) flow/extract.tcl > $(HANDOFF_WORK)/extract.log 2>&1 \
 	  || (tail -20 $(HANDOFF_WORK)/extract.log; exit 1)
 	grep -h "RCX-0045" $(HANDOFF_WORK)/extract.log
@@ -66,7 +68,7 @@ $(HANDOFF_SPEFS) &: $(HANDOFF_WORK)/routed.sha flow/extract.tcl
 
 # Abstract
 $(HANDOFF_WORK)/$(TOP).lef: $(HANDOFF_WORK)/routed.sha flow/handoff_abstract.tcl
-	HANDOFF_ODB=$(FLOW_RESULTS)/6_final.odb HANDOFF_LEF=$@.partial \
+	HANDOFF_ODB=$(ROUTED_RESULTS)/6_final.odb HANDOFF_LEF=$@.partial \
 	  $(LAYOUT) -exit -no_splash -threads $(THREADS) flow/handoff_abstract.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \
 	  || (tail -20 $(HANDOFF_WORK)/abstract.log; exit 1)
 	mv $@.partial $@
@@ -89,7 +91,7 @@ define handoff_view
 $(HANDOFF_WORK)/$(TOP)_$(1).lib: $(HANDOFF_WORK)/routed.sha $(HANDOFF)/$(TOP)_$(1).spef \
   $(HANDOFF_WORK)/views.sdc flow/handoff_model.tcl $(LAYOUT_VIEW_SETTINGS)
 	@test -f "$(LAYOUT_VIEW_SETTINGS)" || { echo "no timer settings for the views: LAYOUT_VIEW_SETTINGS is '$(LAYOUT_VIEW_SETTINGS)'"; exit 1; }
-	HANDOFF_ODB=$(FLOW_RESULTS)/6_final.odb LAYOUT_SCAN_FREE=1 HANDOFF_SETTINGS=$(LAYOUT_VIEW_SETTINGS) \
+	HANDOFF_ODB=$(ROUTED_RESULTS)/6_final.odb LAYOUT_SCAN_FREE=1 HANDOFF_SETTINGS=$(LAYOUT_VIEW_SETTINGS) \
 	  HANDOFF_CORNER=$(1) HANDOFF_LIBS="$(call handoff_libs,$(1))" \
 	  HANDOFF_SPEF=$(HANDOFF)/$(TOP)_$(1).spef HANDOFF_SDC=$(HANDOFF_WORK)/views.sdc \
 	  HANDOFF_LIBRARY=$(TOP)_$(1) HANDOFF_CELL=$(TOP) HANDOFF_LIB=$$@.partial \
@@ -190,7 +192,7 @@ port_case = --case $(1) $(3) $(HANDOFF_WORK)/ports_flat_$(1)_$(3).log $(HANDOFF_
 # $(1): pairs VIEW:FLAT of corners, each compared in every mode
 port_timing = python3 scripts/port_timing.py \
   $(foreach mode,$(HANDOFF_MODES),$(foreach pair,$(1),$(call port_case,$(mode),$(firstword $(subst :, ,$(pair))),$(lastword $(subst :, ,$(pair)))))) \
-  --sdc $(HANDOFF_WORK)/ports_func.sdc --layout $(FLOW_RESULTS)/6_final.odb $(if $(LAYOUT_COMMIT),--commit $(LAYOUT_COMMIT))
+  --sdc $(HANDOFF_WORK)/ports_func.sdc --layout $(ROUTED_RESULTS)/6_final.odb $(if $(LAYOUT_COMMIT),--commit $(LAYOUT_COMMIT))
 
 $(HANDOFF)/port_timing.rst: $(HANDOFF_PORT_LOGS) $(HANDOFF_LIBERTY) scripts/port_timing.py
 	$(call port_timing,$(foreach corner,$(HANDOFF_CORNERS),$(corner):$(corner))) --table $@.partial
@@ -199,9 +201,11 @@ $(HANDOFF)/port_timing.rst: $(HANDOFF_PORT_LOGS) $(HANDOFF_LIBERTY) scripts/port
 # Views for the repository
 # LAYOUT_COMMIT names the commit whose flow built the layout, where the
 # checkout is not that commit.
+VIEWS_DIR ?= views
+
 views: handoff-views $(HANDOFF)/port_timing.rst
-	mkdir -p views
-	cp $(HANDOFF)/$(TOP).lef $(HANDOFF_LIBERTY) $(HANDOFF)/port_timing.rst views/
+	mkdir -p $(VIEWS_DIR)
+	cp $(HANDOFF)/$(TOP).lef $(HANDOFF_LIBERTY) $(HANDOFF)/port_timing.rst $(VIEWS_DIR)/
 
 HANDOFF_FILES := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v $(HANDOFF_SPEFS) $(HANDOFF_SDCS) \
   $(HANDOFF)/$(TOP).lef $(HANDOFF_LIBERTY)
@@ -209,7 +213,7 @@ HANDOFF_FILES := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v $(HANDOFF_SPEFS) $(HA
 # LEF against the DEF, Liberty read back
 $(HANDOFF_WORK)/pass: $(HANDOFF_FILES) flow/handoff_check.tcl
 	rm -f $@
-	HANDOFF_LEF=$(HANDOFF)/$(TOP).lef HANDOFF_DEF=$(FLOW_RESULTS)/6_final.def HANDOFF_CELL=$(TOP) \
+	HANDOFF_LEF=$(HANDOFF)/$(TOP).lef HANDOFF_DEF=$(ROUTED_RESULTS)/6_final.def HANDOFF_CELL=$(TOP) \
 	  HANDOFF_SS=$(filter %_SS.lib,$(HANDOFF_LIBERTY)) HANDOFF_FF=$(filter %_FF.lib,$(HANDOFF_LIBERTY)) \
 	  sta -exit -no_splash flow/handoff_check.tcl > $(HANDOFF_WORK)/check.log 2>&1; \
 	  status=$$?; grep -v "^Warning\|^OpenSTA\|^Copyright\|^License\|^This is free\|^There is NO" $(HANDOFF_WORK)/check.log; test $$status -eq 0
@@ -235,7 +239,7 @@ check-handoff-fails: $(HANDOFF_SLACK_LOGS) $(HANDOFF_PORT_LOGS) $(HANDOFF_LIBERT
 	grep -h "^FAIL port timing" $(HANDOFF_WORK)/swapped_views.log
 	awk -f tests/checks/shared_net_inputs.awk $(HANDOFF_WORK)/ports_view_func_SS.log > $(HANDOFF_WORK)/shared_net_view.log
 	! python3 scripts/port_timing.py --case func SS $(HANDOFF_WORK)/ports_flat_func_SS.log $(HANDOFF_WORK)/shared_net_view.log \
-	  $(HANDOFF)/$(TOP)_SS.lib --sdc $(HANDOFF_WORK)/ports_func.sdc --layout $(FLOW_RESULTS)/6_final.odb --commit bad-case \
+	  $(HANDOFF)/$(TOP)_SS.lib --sdc $(HANDOFF_WORK)/ports_func.sdc --layout $(ROUTED_RESULTS)/6_final.odb --commit bad-case \
 	  --table $(HANDOFF_WORK)/shared_net.rst > $(HANDOFF_WORK)/shared_net.log 2>&1
 	grep -h "^flagged func SS in_\* hold: .* pessimistic by more than .* in_data\[35\]" $(HANDOFF_WORK)/shared_net.log
 	@echo "the hand-off checks fail on their bad cases"

@@ -20,7 +20,7 @@ ifdef idle_simulation
 $(IDLE_DIR)/idle.vcd: $(HANDOFF_WORK)/routed.sha $(IDLE_SOURCES) $(SCAN_DIR)/cells.f
 	mkdir -p $(IDLE_DIR)
 	rm -f $@
-	printf '%s\n' -f $(abspath $(SCAN_DIR))/cells.f $(abspath $(IDLE_SOURCES) $(FLOW_RESULTS)/6_final.v) > $(IDLE_DIR)/idle.f
+	printf '%s\n' -f $(abspath $(SCAN_DIR))/cells.f $(abspath $(IDLE_SOURCES) $(ROUTED_RESULTS)/6_final.v) > $(IDLE_DIR)/idle.f
 	$(call idle_simulation,$(IDLE_DIR)/idle.f,+vcd=$@,$(IDLE_DIR)/simulation.log); \
 	  status=$$?; grep -hi "idle window\|error" $(IDLE_DIR)/simulation.log; test $$status -eq 0 -a -s $@
 else
@@ -33,11 +33,11 @@ idle_libs = $(foreach vt,$(SYNTH_VTS),$(foreach group,INVBUF SIMPLE AO OA SEQ,\
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_TT_nldm_*.lib*))) $(MEMORY_LIBS)
 
 $(IDLE_DIR)/power.log: $(IDLE_DIR)/idle.vcd scripts/activity_power.tcl scripts/power_units.py
-	POWER_NETLIST=$(FLOW_RESULTS)/6_final.v POWER_SPEF=$(FLOW_RESULTS)/6_final.spef POWER_ACTIVITY=$< \
+	POWER_NETLIST=$(ROUTED_RESULTS)/6_final.v POWER_SPEF=$(ROUTED_RESULTS)/6_final.spef POWER_ACTIVITY=$< \
 	  POWER_SCOPE=idle_power_tb/dut POWER_LIBS="$(idle_libs)" POWER_INSTANCES=$(IDLE_DIR)/instances.txt \
 	  POWER_TITLE="idle power" sta -exit -no_splash scripts/activity_power.tcl > $@.partial 2>&1; \
 	  status=$$?; grep -h "^idle power\|^FAIL" $@.partial; test $$status -eq 0
-	python3 scripts/power_units.py $(IDLE_DIR)/instances.txt --def $(FLOW_RESULTS)/6_final.def --title "idle power" \
+	python3 scripts/power_units.py $(IDLE_DIR)/instances.txt --def $(ROUTED_RESULTS)/6_final.def --title "idle power" \
 	  > $(IDLE_DIR)/units.txt
 	cat $(IDLE_DIR)/units.txt
 	mv $@.partial $@
@@ -55,7 +55,7 @@ ifdef workload_simulation
 $(WORKLOAD_DIR)/activity.saif: $(HANDOFF_WORK)/routed.sha tb/req_engine_tb.sv $(SCAN_DIR)/cells.f
 	mkdir -p $(WORKLOAD_DIR)
 	rm -f $@
-	printf '%s\n' -f $(abspath $(SCAN_DIR))/cells.f $(abspath tb/req_engine_tb.sv $(foreach m,$(MEMORY_LIBS),models/$(basename $(notdir $(m))).v) $(FLOW_RESULTS)/6_final.v) \
+	printf '%s\n' -f $(abspath $(SCAN_DIR))/cells.f $(abspath tb/req_engine_tb.sv $(foreach m,$(MEMORY_LIBS),models/$(basename $(notdir $(m))).v) $(ROUTED_RESULTS)/6_final.v) \
 	  > $(WORKLOAD_DIR)/workload.f
 	$(call workload_simulation,$(WORKLOAD_DIR)/workload.f,$@,$(WORKLOAD_DIR)/simulation.log); \
 	  status=$$?; tail -4 $(WORKLOAD_DIR)/simulation.log; test $$status -eq 0 -a -s $@
@@ -66,11 +66,11 @@ $(WORKLOAD_DIR)/activity.saif:
 endif
 
 $(WORKLOAD_DIR)/power.log: $(WORKLOAD_DIR)/activity.saif scripts/activity_power.tcl scripts/power_units.py
-	POWER_NETLIST=$(FLOW_RESULTS)/6_final.v POWER_SPEF=$(FLOW_RESULTS)/6_final.spef POWER_ACTIVITY=$< \
+	POWER_NETLIST=$(ROUTED_RESULTS)/6_final.v POWER_SPEF=$(ROUTED_RESULTS)/6_final.spef POWER_ACTIVITY=$< \
 	  POWER_SCOPE=req_engine_tb/dut POWER_LIBS="$(idle_libs)" POWER_INSTANCES=$(WORKLOAD_DIR)/instances.txt \
 	  POWER_TITLE="workload power" sta -exit -no_splash scripts/activity_power.tcl > $@.partial 2>&1; \
 	  status=$$?; grep -h "^workload power\|^FAIL" $@.partial; test $$status -eq 0
-	python3 scripts/power_units.py $(WORKLOAD_DIR)/instances.txt --def $(FLOW_RESULTS)/6_final.def --title "workload power" \
+	python3 scripts/power_units.py $(WORKLOAD_DIR)/instances.txt --def $(ROUTED_RESULTS)/6_final.def --title "workload power" \
 	  > $(WORKLOAD_DIR)/units.txt
 	cat $(WORKLOAD_DIR)/units.txt
 	mv $@.partial $@
