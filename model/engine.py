@@ -7,7 +7,8 @@ for cycle c is sampled at the edge that ends it, and an output flop that
 changes at that edge shows its value in cycle c + 1.
 """
 
-from mainpath import main_block, tail_output, FLAT_BINS
+from arith import sat
+from mainpath import main_block, tail_rounded, clipped, FLAT_BINS
 from adaptation import update, flat_response
 
 LATENCY = 135
@@ -43,7 +44,9 @@ FLAG_UNDERRUN = 0x04
 FLAG_REQUEST = 0x08
 FLAG_SKIPPED = 0x10
 FLAG_DISCARDED = 0x20
+FLAG_CLIP = 0x40
 RAISING_FLAGS = FLAG_UPDATE | FLAG_PROTOCOL | FLAG_UNDERRUN | FLAG_REQUEST
+CLIP_LIMIT = 127
 
 
 def signed8(value):
@@ -69,8 +72,10 @@ class Segment:
 
 
 class Engine:
-    def __init__(self, taps, set_cycles=UPDATE_SET_CYCLES, idle_cycles=UPDATE_IDLE_CYCLES):
+    def __init__(self, taps, set_cycles=UPDATE_SET_CYCLES, idle_cycles=UPDATE_IDLE_CYCLES,
+                 clip_monitor=False):
         self.taps = taps
+        self.clip_monitor = clip_monitor
         self.set_cycles = set_cycles
         self.idle_cycles = idle_cycles
         self.ready = {}
@@ -83,6 +88,7 @@ class Engine:
     def power_on(self):
         self.in_reset = True
         self.outputs = {}
+        self.clips = {}
 
     def clear(self, cycle):
         self.step = 4
@@ -108,6 +114,7 @@ class Engine:
         self.log = []
         self.reported = 0
         self.status_busy_until = 0
+        self.clip_horizon = cycle
         self.freeze_changes = []
         self.reserved = set()
 
@@ -189,16 +196,20 @@ class Engine:
         main = main_block(window, segment.bins)
         for i in range(16):
             pair = []
+            clips = 0
             for lane in range(2):
                 n = 32 * block + 2 * i + lane
                 products = []
                 for slot, (delay, weight) in enumerate(segment.tail):
                     if segment.enables >> slot & 1:
                         products.append(full[len(segment.history) + n - delay] * weight)
-                pair.append(tail_output(main[2 * i + lane], products))
+                rounded = tail_rounded(main[2 * i + lane], products)
+                pair.append(sat(rounded, 8))
+                clips += clipped(rounded)
             beat = block * 4 + i // 4
             cycle = segment.take_cycles[beat] + LATENCY + i % 4
             self.outputs[cycle] = (0, (pair[0] & 0xFF) | (pair[1] & 0xFF) << 8, 32 * block + 2 * i, segment.start)
+            self.clips[cycle] = clips
         if block == 0:
             self.applied.append(dict(segment=segment.start, set=segment.set_number,
                                      take=segment.take_cycles[0]))
@@ -259,18 +270,30 @@ class Engine:
             if name is not None:
                 self.counts[name] = min(self.counts[name] + 1, 255)
         self.reported += len(due)
+        clips = 0
+        if self.clip_monitor:
+            clips = self.clips_until(horizon)
+            if clips:
+                flags |= FLAG_CLIP
         set_number = self.set_number if self.set_done_cycle <= horizon else self.set_number ^ 1
         counts = self.counts
         words = [
             0xA000 | set_number << 8 | flags,
             counts["updates"] << 8 | counts["skipped"],
             counts["discarded"] << 8 | counts["protocol"],
-            counts["underrun"] << 8 | self.freeze_log(horizon),
+            counts["underrun"] << 8 | min(clips, CLIP_LIMIT) << 1 | self.freeze_log(horizon),
         ]
         for k, word in enumerate(words):
             self.outputs[cycle + k] = (1, word, None, None)
             self.reserved.add(cycle + k)
         self.status_busy_until = cycle + STATUS_BEATS
+
+    def clips_until(self, horizon):
+        """Clipped samples of the output beats since the previous packet's
+        horizon, up to this one's."""
+        clips = sum(n for c, n in self.clips.items() if self.clip_horizon < c <= horizon)
+        self.clip_horizon = horizon
+        return clips
 
     def freeze_log(self, horizon):
         value = 0
@@ -299,6 +322,7 @@ class Engine:
             if asserting and not self.in_reset and cycle >= reset_start + RESET_TO_READY_LOW:
                 self.in_reset = True
                 self.outputs = {c: v for c, v in self.outputs.items() if c < cycle}
+                self.clips = {c: n for c, n in self.clips.items() if c < cycle}
             if self.in_reset:
                 if release is not None and cycle == release + RELEASE_TO_READY:
                     self.clear(cycle)

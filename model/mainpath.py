@@ -76,10 +76,19 @@ def main_block(window, coeffs, trace=None):
     return out
 
 
+def tail_rounded(main_value, products):
+    """One output sample before saturation: main path (Q3) plus the tail's
+    weight products (Q11), rounded to an integer."""
+    return rnd((main_value << 8) + sum(products), 11)
+
+
 def tail_output(main_value, products):
-    """One output sample: main path (Q3) plus the tail's weight products (Q11)."""
-    total = (main_value << 8) + sum(products)
-    return sat(rnd(total, 11), 8)
+    return sat(tail_rounded(main_value, products), 8)
+
+
+def clipped(rounded):
+    """1 when the output saturation replaces the rounded sample."""
+    return int(sat(rounded, 8) != rounded)
 
 
 FLAT_BINS = [(4096, 0)] * 33

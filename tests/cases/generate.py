@@ -13,7 +13,7 @@ sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
 from engine import (KIND_HISTORY, KIND_NEW, KIND_CONFIG, NEW_BEATS, HISTORY_BEATS,
                     REG_STEP, REG_INTERVAL, REG_FREEZE, REG_ENABLES, REG_OFFSET,
                     REG_STATUS, RESET_TO_READY_LOW, RELEASE_TO_READY, INIT_CYCLES,
-                    LATENCY, TAKE_SPACING, signed8)
+                    LATENCY, TAKE_SPACING, STATUS_BEATS, signed8)
 from scenario import Scenario, Channel, Tones, Gain, Periodic
 
 TAIL_TAPS = 2
@@ -40,9 +40,15 @@ EVENT_SEGMENT_MARK = 0x05
 EVENT_WINDOW_MARK = 0x06
 EVENT_APPLY_MARK = 0x07
 EVENT_QUIET = 0x08
+EVENT_SCAN = 0x09
 EVENT_END = 0xFF
 
+RELEASES = ("1.2", "1.3")
+CLIP_FIELD = 1
+
 CASES = {}
+FIRST_RELEASE = {}
+release = "1.2"
 
 
 def case(function):
@@ -50,12 +56,25 @@ def case(function):
     return function
 
 
+def since(first):
+    def mark(function):
+        FIRST_RELEASE[function.__name__] = first
+        return function
+    return mark
+
+
+def clip_monitor():
+    return release != "1.2"
+
+
 def new_run(error_offset=64, step=0, interval=1, offset_value=None, settings=True):
     """A case that starts with a minimum reset, then its settings in the
     first ready cycle. The capture interval is set only here, while the
     segment count is still zero."""
-    run = Scenario(TAIL_TAPS, error_offset=error_offset)
+    engine_args = dict(clip_monitor=True) if clip_monitor() else {}
+    run = Scenario(TAIL_TAPS, error_offset=error_offset, **engine_args)
     run.quiet = False
+    run.scan = []
     run.reset(MINIMUM_RESET)
     if settings:
         run.config(REG_STEP, step)
@@ -210,6 +229,13 @@ def tail_moves():
 @case
 def tones():
     """Tones at every bin of the 64-point transform and full-scale input, flat and through adapted sets."""
+    run, parts = tones_run()
+    finish(run)
+    check_tones(run, *parts)
+    return run
+
+
+def tones_run():
     run = new_run(settings=False)
     flat = run.segment(Tones(21, amplitude=100, length=124))
     run.config(REG_STEP, 0)
@@ -231,14 +257,16 @@ def tones():
     run.config(REG_FREEZE, 1)
     run.wait_until(run.set_done(extreme) + MARGIN)
     saturated = run.segment(Gain(27, amplitude=127, gain=1))
-    engine = finish(run)
+    return run, (flat, window, starts, extreme, saturated)
 
+
+def check_tones(run, flat, window, starts, extreme, saturated):
+    engine = run.engine
     assert passes_input(run, flat)
     assert window_states(engine) == [(window, "updated"), (extreme, "updated")]
     assert all(applied_set(engine, start) == 1 for start in starts)
     assert applied_set(engine, saturated) == 0
     assert not passes_input(run, starts[0])
-    return run
 
 
 @case
@@ -567,6 +595,281 @@ def draw_action(rng, reset):
     return "idle", rng.choice((1, 50, 224, 900))
 
 
+# clipping monitor (release 1.3)
+# The clips case runs tones, then learns a set of gain about 2 (a window of
+# small samples whose desired signal is 30 times larger) and freezes it.
+# Through that set a sample of magnitude 100 or more clips and one of 16 or
+# less never does, so each output pair clips exactly as its input is drawn.
+
+CAPTURE_BEATS = 128
+QUIET_LEVEL = 16
+CLIP_LEVEL = 100
+CLIP_LIMIT = 127
+
+
+class Clipping:
+    """Small random samples, and large ones at the output pairs that should
+    clip. `pairs` maps a pair index of the new data to its clipped samples
+    (1 or 2). History is small."""
+
+    def __init__(self, seed, pairs):
+        self.rng = random.Random(seed)
+        self.pairs = pairs
+        self.in_history = True
+
+    def samples(self, count):
+        out = [self.rng.randint(-QUIET_LEVEL, QUIET_LEVEL) for _ in range(count)]
+        if self.in_history:
+            self.in_history = False
+            return out, list(out)
+        for pair, clips in sorted(self.pairs.items()):
+            lanes = (0, 1) if clips == 2 else (self.rng.randrange(2),)
+            for lane in lanes:
+                level = self.rng.randint(CLIP_LEVEL, 128)
+                out[2 * pair + lane] = -level if self.rng.random() < 0.5 or level == 128 else level
+        return out, list(out)
+
+
+def spread(rng, pairs, total):
+    """Clipped samples on randomly chosen pairs, 1 or 2 a pair, `total` in all."""
+    chosen = {}
+    for pair in rng.sample(list(pairs), len(pairs)):
+        if total == 0:
+            break
+        chosen[pair] = min(total, rng.choice((1, 2)))
+        total -= chosen[pair]
+    assert total == 0
+    return chosen
+
+
+def last_take(start):
+    return start + HISTORY_BEATS + (NEW_BEATS - 1) * TAKE_SPACING
+
+
+def pair_cycle(start, pair):
+    return start + HISTORY_BEATS + LATENCY + pair
+
+
+def after_outputs(take):
+    """The first cycle after the output beats of a take."""
+    return take + LATENCY + TAKE_SPACING
+
+
+def request_at(run, cycle):
+    assert run.cycle <= cycle, (run.cycle, cycle)
+    run.wait_until(cycle)
+    run.config(REG_STATUS, 0)
+    return cycle
+
+
+def adapt_gain(run, seed):
+    run.config(REG_STEP, 0)
+    run.wait_until(run.init_done() + MARGIN)
+    window = run.segment(Gain(seed, amplitude=4, gain=30), hole_at=CAPTURE_BEATS)
+    run.config(REG_FREEZE, 1)
+    run.wait_until(run.set_done(window) + MARGIN)
+    return window
+
+
+def packets(engine):
+    """Status packets as {first cycle: four words}."""
+    found = {}
+    first = None
+    for cycle in sorted(c for c, v in engine.outputs.items() if v[0] == 1):
+        if first is None or cycle != first + len(found[first]) or len(found[first]) == 4:
+            first = cycle
+            found[first] = []
+        found[first].append(engine.outputs[cycle][1])
+    return found
+
+
+def clip_fields(words):
+    return words[0] >> 6 & 1, words[3] >> 1 & 0x7F
+
+
+def reported(count):
+    return int(count > 0), min(count, CLIP_LIMIT)
+
+
+@case
+@since("1.3")
+def clips():
+    """Tones, then clipped outputs around packets, counts up to the limit,
+    a long idle, shift mode, aborts and resets."""
+    assert clip_monitor()
+    rng = random.Random(151)
+    run, _ = tones_run()
+    run.idle(400)
+    tones_end = run.cycle
+    run.reset(MINIMUM_RESET)
+    adapt_gain(run, 152)
+
+    # drawn clips of each segment, packets with their counts, cycles to check
+    designs = {}
+    wanted = []
+    at = {}
+
+    def clip_segment(pairs, seed, dropped=(), **options):
+        start = run.segment(Clipping(seed, pairs), **options)
+        designs[start] = {p: n for p, n in pairs.items() if p not in dropped}
+        return start
+
+    # clips at s - 4 to s - 1 around a packet at s, and the next packet at s + 4
+    early = spread(rng, range(0, 2000), 41)
+    start = clip_segment({**early, 2044: 1, 2045: 2, 2046: 1, 2047: 2}, 153)
+    s = after_outputs(last_take(start))
+    request_at(run, last_take(start) + 1)
+    request_at(run, s - 1)
+    wanted += [(s, sum(early.values()) + 3), (s + STATUS_BEATS, 3)]
+    at["around"] = s
+
+    # a window whose only clips are at s - 3, then one whose only clips are at s - 2
+    run.idle(300)
+    start = clip_segment({2045: 2, 2046: 1}, 154)
+    s = after_outputs(last_take(start))
+    request_at(run, last_take(start) + 1)
+    late = request_at(run, s + 160)
+    wanted += [(s, 2), (late + 3, 1)]
+    at["before_three"] = s
+
+    # only s - 4, then only s - 1, whose event arrives in the packet's first beat
+    run.idle(300)
+    start = clip_segment({2044: 1, 2047: 2}, 155)
+    s = after_outputs(last_take(start))
+    request_at(run, last_take(start) + 1)
+    request_at(run, s - 1)
+    wanted += [(s, 1), (s + STATUS_BEATS, 2)]
+    at["four_and_one"] = s
+
+    # counts over the limit, just over it and at it
+    for total, seed in ((600, 156), (128, 157), (127, 158)):
+        run.idle(300)
+        start = clip_segment(spread(rng, range(0, 2048), total), seed)
+        request_at(run, last_take(start) + 1)
+        wanted.append((after_outputs(last_take(start)), total))
+
+    # a request long after the clips, with the status gate closed
+    run.idle(300)
+    start = clip_segment(spread(rng, range(0, 2048), 37), 159)
+    at["long_idle"] = request_at(run, last_take(start) + 700)
+    at["long_idle_clips"] = pair_cycle(start, max(designs[start]))
+    wanted.append((at["long_idle"] + 3, 37))
+
+    # shift mode during the outputs, at idle with the gates closed, and across a packet
+    run.idle(300)
+    pairs = spread(rng, range(0, 400), 30)
+    pairs.update(spread(rng, range(1200, 2048), 20))
+    start = clip_segment(pairs, 160)
+    end = last_take(start)
+    scans = [(pair_cycle(start, 500), pair_cycle(start, 540)), (end + 500, end + 540)]
+    scanned = end + 620
+    scans.append((scanned - 2, scanned + 12))
+    for first, last in scans:
+        run.scan += [(first, 1), (last, 0)]
+    at["scanned"] = request_at(run, scanned)
+    wanted.append((scanned + 3, 50))
+    at["scan_clips"] = pair_cycle(start, min(designs[start]))
+
+    # aborts by configuration beats with clipped samples in flight: a short
+    # segment whose packet goes out before its outputs, and a long one whose
+    # packet waits behind them. The partial block of the second one is
+    # dropped with its large samples.
+    run.idle(300)
+    first = clip_segment({3: 1, 20: 2, 31: 1}, 161, bad_kind_at=(9, KIND_CONFIG))
+    at["short_abort"] = first + HISTORY_BEATS + 9 * TAKE_SPACING
+    at["short_abort_clips"] = pair_cycle(first, 3)
+    wanted.append((at["short_abort"] + 3, 0))
+    pairs = spread(rng, range(0, 1190), 25)
+    pairs.update({1196: 1, 1197: 2, 1198: 1, 1199: 2, 1200: 2, 1201: 1, 1203: 2})
+    second = clip_segment(pairs, 162, dropped=(1200, 1201, 1203), bad_kind_at=(302, KIND_CONFIG))
+    at["long_abort"] = second + HISTORY_BEATS + 302 * TAKE_SPACING
+    at["long_abort_last"] = pair_cycle(second, 1199)
+    at["long_abort_packet"] = after_outputs(at["long_abort"] - TAKE_SPACING)
+    wanted.append((at["long_abort_packet"], sum(designs[first].values()) + sum(designs[second].values())))
+
+    # an underrun packet just before the first output beats, which clip
+    run.idle(300)
+    start = clip_segment({0: 2, 1: 1, 5: 2, 127: 1}, 163, hole_at=32)
+    at["before_data"] = pair_cycle(start, 0) - STATUS_BEATS
+    wanted.append((at["before_data"], 0))
+    request = request_at(run, pair_cycle(start, 127) + 100)
+    wanted.append((request + 3, sum(designs[start].values())))
+
+    # a reset in mid-count, with clipped outputs in its first two cycles,
+    # and a request in the first ready cycle after it
+    run.idle(300)
+    pairs = spread(rng, range(0, 990), 40)
+    pairs.update({998: 2, 999: 1, 1000: 2, 1001: 1, 1002: 2, 1003: 2})
+    start = clip_segment(pairs, 164)
+    at["reset"] = pair_cycle(start, 1000)
+    run.reset(MINIMUM_RESET, at=at["reset"])
+    designs[start] = {p: n for p, n in designs[start].items() if p <= 1001}
+    at["after_reset"] = request_at(run, run.cycle)
+    wanted.append((at["after_reset"] + 3, 0))
+
+    # the count after the reset, through a new set
+    adapt_gain(run, 165)
+    start = clip_segment(spread(rng, range(0, 2048), 20), 166)
+    request_at(run, last_take(start) + 1)
+    wanted.append((after_outputs(last_take(start)), 20))
+    engine = finish(run)
+
+    # the tones part is the tones case
+    reference = tones().engine
+    assert {c: v for c, v in engine.outputs.items() if c < tones_end} == reference.outputs
+    assert sum(n for c, n in engine.clips.items() if c < tones_end) == sum(reference.clips.values())
+
+    # every output pair clips as drawn, and nothing else clips
+    drawn_cycles = set()
+    for start, pairs in designs.items():
+        beats = outputs_of(engine, start)
+        seen = {index // 2: engine.clips[c] for c, (_, _, index, _) in beats.items() if engine.clips[c]}
+        assert seen == pairs, (start, sorted(set(seen.items()) ^ set(pairs.items())))
+        drawn_cycles.update(beats)
+    assert all(n == 0 for c, n in engine.clips.items() if c > tones_end and c not in drawn_cycles)
+
+    # each packet in its cycle with its count
+    found = packets(engine)
+    for cycle, count in wanted:
+        assert cycle in found, "no packet in cycle %d" % cycle
+        assert clip_fields(found[cycle]) == reported(count), (cycle, count, found[cycle])
+    check_clip_windows(run, designs, found)
+
+    clipped = lambda c: engine.clips.get(c, 0)
+    s = at["around"]
+    assert all(clipped(c) for c in range(s - 4, s)) and s + STATUS_BEATS in found
+    s = at["before_three"]
+    assert [clipped(c) for c in range(s - 4, s)] == [0, 2, 1, 0]
+    s = at["four_and_one"]
+    assert [clipped(c) for c in range(s - 4, s)] == [1, 0, 0, 2] and s + STATUS_BEATS in found
+    assert {1, 2} <= set(engine.clips.values())
+    assert at["long_idle"] - at["long_idle_clips"] >= 500
+    assert [clipped(c) for c in (at["reset"], at["reset"] + 1)] == [2, 1]
+    assert run.releases[-1] - at["reset"] == MINIMUM_RESET
+    assert not any(at["reset"] < c < at["after_reset"] + 3 for c in found)
+    assert at["short_abort"] + 3 < at["short_abort_clips"]
+    assert at["long_abort"] < at["long_abort_last"] <= at["long_abort_packet"] - 3
+    before = max(c for c in found if c < run.scan[0][0])
+    assert before - 3 < at["scan_clips"] < run.scan[0][0]
+    assert not any(before < c < at["scanned"] + 3 for c in found)
+    return run
+
+
+def check_clip_windows(run, designs, found):
+    """Every packet after the tones part against the drawn clips of the
+    output cycles since the previous packet's horizon (or the last reset)."""
+    drawn = {}
+    for start, pairs in designs.items():
+        for pair, clips in pairs.items():
+            drawn[pair_cycle(start, pair)] = clips
+    horizon = run.releases[1]
+    for cycle in sorted(c for c in found if c > horizon):
+        horizon = max(horizon, max(r for r in run.releases if r < cycle))
+        count = sum(n for c, n in drawn.items() if horizon < c <= cycle - 3)
+        horizon = cycle - 3
+        assert clip_fields(found[cycle]) == reported(count), (cycle, count)
+
+
 # clock-gating cases (tests/gating)
 # The gating bench reads the same files and a few marks of its own. A busy
 # mark pair spans a captured window from its first history beat to the end of
@@ -823,9 +1126,9 @@ def header(name, columns):
             "// " + columns]
 
 
-def write(name, run):
+def write(name, run, out):
     engine = run.engine
-    folder = os.path.join(HERE, name)
+    folder = os.path.join(out, name)
     os.makedirs(folder, exist_ok=True)
 
     stimulus = header(name, "cycle_kind_data: a beat offered with in_valid high")
@@ -843,7 +1146,11 @@ def write(name, run):
             level = value
     assert len(ready) - 2 < READY_SIZE
 
-    expect = header(name, "cycle_status_segment_index_data_desired: one output beat")
+    if engine.clip_monitor:
+        expect = header(name, "cycle_status_segment_index_data_desired: one output beat, "
+                        "with the clipped samples of a data beat in bits 2:1 of the status field")
+    else:
+        expect = header(name, "cycle_status_segment_index_data_desired: one output beat")
     for cycle in sorted(engine.outputs):
         status, word, index, start = engine.outputs[cycle]
         if status:
@@ -851,7 +1158,8 @@ def write(name, run):
         else:
             desired = run.desired[start]
             pair = (desired[index] & 0xFF) | (desired[index + 1] & 0xFF) << 8
-            expect.append("%06x_0_%06x_%03x_%04x_%04x" % (cycle, start, index, word, pair))
+            clips = engine.clips[cycle] if engine.clip_monitor else 0
+            expect.append("%06x_%x_%06x_%03x_%04x_%04x" % (cycle, clips << CLIP_FIELD, start, index, word, pair))
     assert len(expect) - 2 < EXPECT_SIZE
 
     events = []
@@ -869,6 +1177,7 @@ def write(name, run):
         events.append((0, EVENT_QUIET, 1))
     for code, cycle in run.marks.items():
         events.append((cycle, code, 0))
+    events += [(cycle, EVENT_SCAN, level) for cycle, level in run.scan]
     events.append((run.total, EVENT_END, 0))
     assert len(events) < EVENT_SIZE and run.total < LAST_CYCLE and run.error_offset < RING_SIZE // 2
     lines = header(name, "cycle_code_value: reset level, dropped error beat, marks and settings")
@@ -886,21 +1195,31 @@ def write(name, run):
         name, run.total, data_beats, status_beats, len(run.beats))
 
 
-def build(name):
-    return write(name, CASES[name]())
+def build(job):
+    global release
+    name, release, out = job
+    return write(name, CASES[name](), out)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("cases", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("cases", nargs="*", help="cases to write (default: all of the release)")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--release", choices=RELEASES, default="1.2")
+    parser.add_argument("--out", default=HERE, help="folder of the case folders (default: this script's)")
     arguments = parser.parse_args()
-    names = arguments.cases or list(CASES)
+    available = [name for name in CASES
+                 if RELEASES.index(FIRST_RELEASE.get(name, "1.2")) <= RELEASES.index(arguments.release)]
+    names = arguments.cases or available
     unknown = [name for name in names if name not in CASES]
     if unknown:
         parser.error("unknown case: " + ", ".join(unknown))
+    later = [name for name in names if name not in available]
+    if later:
+        parser.error("not in release %s: %s" % (arguments.release, ", ".join(later)))
+    jobs = [(name, arguments.release, arguments.out) for name in names]
     with multiprocessing.Pool(min(arguments.jobs, len(names))) as pool:
-        for line in pool.imap(build, names):
+        for line in pool.imap(build, jobs):
             print(line)
 
 
