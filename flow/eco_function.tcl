@@ -102,7 +102,10 @@ foreach register $eco_registers {
   if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|SL)$} $master_name -> drive flavour]} {
     utl::error FLW 974 "register $name is a $master_name, which has no scan twin"
   }
-  set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour] $name]
+  # The database keeps the escapes of a bus bit in a register's name, as the
+  # netlist reader left them in the names of the registers already there.
+  regsub -all {([][])} $name {\\\1} escaped
+  set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour] $escaped]
   [$inst findITerm D] connect [find_net $data]
   if {$output eq ""} {
     utl::error FLW 975 "register $name drives nothing"
