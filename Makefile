@@ -146,6 +146,7 @@ check-own-fails:
 	grep -q "^FORMAL FAIL adapt_bins short_reset" $(BUILD)/own/short_reset.log
 	$(MAKE) --no-print-directory check-hold-fails
 	$(MAKE) --no-print-directory check-gating-fails
+	$(MAKE) --no-print-directory check-eco-gating-fails
 	! python3 scripts/power_units.py tests/checks/truncated_power.txt --def tests/checks/misplaced_unit.def \
 	  > $(BUILD)/own/truncated_power.log 2>&1
 	grep -q "^FAIL power by unit: only 1 instances" $(BUILD)/own/truncated_power.log
@@ -179,7 +180,7 @@ check-units:
 
 # The test command: every step runs, and the last line counts them
 CHECK_STEPS := signoff-design check-model check-units xcheck gating formal place equivalence early \
-  check-floorplan check-vt check-own-fails eco-design
+  check-floorplan check-vt check-own-fails eco-design eco-gating
 
 check:
 	@passed=0; failed=0; \

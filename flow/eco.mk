@@ -5,7 +5,7 @@
 .PHONY: eco-sources eco-synth eco-edits eco-layout eco-gds eco-design eco-check-clock-tree eco-check-floorplan \
   eco-check-vt eco-gated-sinks eco-check-gating-timing eco-check-scan eco-xcheck eco-check-correlation \
   eco-handoff-views eco-views eco-handoff eco-idle-power eco-workload-power eco-check-edits \
-  eco-gating
+  eco-gating check-eco-gating-fails
 
 ECO         := $(BUILD)/eco
 ECO_SRC     := $(ECO)/src
@@ -18,7 +18,7 @@ ECO_RTL     := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 
 # Patched copy and the release 1.3 vectors
 ECO_SOURCE_INPUTS := $(RTL_FILES) tb/req_engine_tb.sv tests/gating/req_gating_tb.sv eco/rtl.patch eco/tb.patch \
-  $(wildcard eco/gating.patch)
+  eco/gating.patch
 
 $(ECO)/stamps/sources.sha: $(ECO_SOURCE_INPUTS) FORCE
 	@mkdir -p $(@D)
@@ -32,7 +32,7 @@ $(ECO_SRC)/ready: $(ECO)/stamps/sources.sha
 	cp tests/gating/req_gating_tb.sv $(ECO_SRC)/tests/gating/
 	patch -s -p1 -d $(ECO_SRC) < eco/rtl.patch
 	patch -s -p1 -d $(ECO_SRC) < eco/tb.patch
-	$(if $(wildcard eco/gating.patch),patch -s -p1 -d $(ECO_SRC) < eco/gating.patch)
+	patch -s -p1 -d $(ECO_SRC) < eco/gating.patch
 	touch $@
 
 $(ECO)/stamps/cases.sha: $(wildcard model/*.py) tests/cases/generate.py FORCE
@@ -91,6 +91,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO)/stamps/layout.sha
 	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_function.tcl RUN_LOG_NAME_STEM=5_eco \
 	  ECO_EDITS=$(CURDIR)/$(ECO)/edits.tcl > /dev/null
 	grep -h "FLW-09[78]\|After the functional ECO" $(ECO_LOGS)/5_eco.log
+	grep -h -A11 "Final congestion report" $(ECO_LOGS)/5_eco.log | grep "^Total"
 	! grep -h "\[ERROR" $(ECO_LOGS)/5_eco.log
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	for name in 5_route 6_1_fill 6_final; do cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/$$name.sdc; done
@@ -161,6 +162,21 @@ eco-check-scan: $(ECO)/scan/pass
 eco-gating: $(ECO_SRC)/ready $(ECO_CASES)/ready
 	GATING_BUILD=$(CURDIR)/$(ECO)/gating GATING_BENCH=$(ECO_SRC)/tests/gating/req_gating_tb.sv \
 	  GATING_CASES=$(ECO_CASES) TAIL_TAPS=$(TAIL_TAPS) tools/gating.sh $(ECO_SRC)/rtl
+
+# The late-clip copy of the patched RTL must end in GATING FAIL (exit 1) with
+# the status gate closed at an edge that takes a clip. Its runs go to a build
+# folder of their own, since both runs write into <build>/rtl.
+check-eco-gating-fails: $(ECO_SRC)/ready $(ECO_CASES)/ready
+	mkdir -p $(GATING_OWN)/eco_late_clip
+	rm -rf $(GATING_OWN)/eco_late_clip/rtl && cp -r $(ECO_SRC)/rtl $(GATING_OWN)/eco_late_clip/rtl
+	patch -s -d $(GATING_OWN)/eco_late_clip -p1 < tests/checks/eco_late_clip.patch
+	GATING_BUILD=$(CURDIR)/$(ECO)/gating_bad GATING_BENCH=$(ECO_SRC)/tests/gating/req_gating_tb.sv \
+	  GATING_CASES=$(ECO_CASES) TAIL_TAPS=$(TAIL_TAPS) tools/gating.sh $(GATING_OWN)/eco_late_clip/rtl \
+	  > $(GATING_OWN)/eco_late_clip.log 2>&1; test $$? -eq 1
+	grep -q "^gating_clips: GATING FAIL " $(GATING_OWN)/eco_late_clip.log
+	grep -m 1 "failures from .*dut.u_status.u_gate.u_gate closed at an edge at which u_tail.clip_event is non-zero" \
+	  $(GATING_OWN)/eco_late_clip.log
+	@echo "the 1.3 gating bench fails on the late-clip copy"
 
 # Four-state reset check of the patched RTL
 eco-xcheck: $(ECO_SRC)/ready

@@ -855,14 +855,15 @@ def clips():
     return run
 
 
-def check_clip_windows(run, designs, found):
-    """Every packet after the tones part against the drawn clips of the
-    output cycles since the previous packet's horizon (or the last reset)."""
+def check_clip_windows(run, designs, found, first_release=1):
+    """Every packet after release `first_release` (in clips, the reset after
+    the tones part) against the drawn clips of the output cycles since the
+    previous packet's horizon (or the last reset)."""
     drawn = {}
     for start, pairs in designs.items():
         for pair, clips in pairs.items():
             drawn[pair_cycle(start, pair)] = clips
-    horizon = run.releases[1]
+    horizon = run.releases[first_release]
     for cycle in sorted(c for c in found if c > horizon):
         horizon = max(horizon, max(r for r in run.releases if r < cycle))
         count = sum(n for c, n in drawn.items() if horizon < c <= cycle - 3)
@@ -881,6 +882,7 @@ GATING_CLOSING_READS = 0x12
 GATING_BUSY = 0x20
 GATING_BUSY_PAIRS = 8
 LONG_IDLE = 1200
+QUIET_LIMIT = 400
 
 
 def gating_run():
@@ -1116,6 +1118,88 @@ def gating_spacing():
 
     assert [b - a for a, b in zip(starts, starts[1:])] == [BACK_TO_BACK] * 2 + [SYSTEM_SPACING] * 3
     assert all(applied_set(engine, start) == 1 for start in starts) and tail_in_use(engine)
+    return run
+
+
+@case
+@since("1.3")
+def gating_clips():
+    """Clipped outputs through the gain set of clips: in a segment's last
+    beats before a long idle, in the four cycles before a packet, two in a
+    beat, over the limit across long idles, and a request long after them."""
+    assert clip_monitor()
+    rng = random.Random(171)
+    run = new_run(settings=False)
+    window = adapt_gain(run, 172)
+    # The write-back keeps the adaptation unit busy after the set is done,
+    # and the status gate counts as quiet only after it.
+    run.wait_until(run.update_idle(window) + MARGIN)
+
+    designs = {}
+    wanted = []
+    at = {}
+
+    def clip_segment(pairs, seed):
+        start = run.segment(Clipping(seed, pairs))
+        designs[start] = dict(pairs)
+        return start
+
+    # clips up to the last beat, no packet, then a request at idle
+    start = clip_segment({**spread(rng, range(0, 2000), 30), 2044: 2, 2045: 1, 2046: 2, 2047: 2}, 173)
+    at["last_take"] = last_take(start)
+    at["last_clip"] = pair_cycle(start, 2047)
+    run.idle(LONG_IDLE)
+    at["idle_request"] = request_at(run, run.cycle)
+    wanted.append((at["idle_request"] + 3, sum(designs[start].values())))
+
+    # clips in each of the cycles s - 4 to s - 1, and the next packet at s + 4
+    run.idle(LONG_IDLE)
+    early = spread(rng, range(0, 2000), 40)
+    start = clip_segment({**early, 2044: 1, 2045: 2, 2046: 2, 2047: 1}, 174)
+    s = after_outputs(last_take(start))
+    request_at(run, last_take(start) + 1)
+    request_at(run, s - 1)
+    wanted += [(s, sum(early.values()) + 3), (s + STATUS_BEATS, 3)]
+    at["around"] = s
+
+    # 180 clips in two segments with every gate closed between them
+    run.idle(LONG_IDLE)
+    clip_segment(spread(rng, range(0, 2048), 90), 175)
+    run.idle(LONG_IDLE)
+    clip_segment(spread(rng, range(0, 2048), 90), 176)
+    run.idle(LONG_IDLE)
+    at["over"] = request_at(run, run.cycle)
+    wanted.append((at["over"] + 3, 180))
+    engine = gating_finish(run)
+
+    # every output pair clips as drawn, and nothing else clips
+    drawn_cycles = set()
+    for start, pairs in designs.items():
+        beats = outputs_of(engine, start)
+        seen = {index // 2: engine.clips[c] for c, (_, _, index, _) in beats.items() if engine.clips[c]}
+        assert seen == pairs, (start, sorted(set(seen.items()) ^ set(pairs.items())))
+        drawn_cycles.update(beats)
+    assert all(n == 0 for c, n in engine.clips.items() if c not in drawn_cycles)
+
+    # each packet in its cycle with its count
+    found = packets(engine)
+    for cycle, count in wanted:
+        assert cycle in found, "no packet in cycle %d" % cycle
+        assert clip_fields(found[cycle]) == reported(count), (cycle, count, found[cycle])
+    check_clip_windows(run, designs, found, first_release=0)
+
+    clipped = lambda c: engine.clips.get(c, 0)
+    last = at["last_clip"]
+    assert [clipped(c) for c in range(last - 3, last + 1)] == [2, 1, 2, 2]
+    assert last == max(c for c in engine.outputs if c < at["idle_request"])
+    assert not any(at["last_take"] < c < at["idle_request"] for c in run.beats)
+    assert not any(last - 3 < c < at["idle_request"] + 3 for c in found)
+    assert at["idle_request"] - (last + run.error_offset) > QUIET_LIMIT
+    s = at["around"]
+    assert [clipped(c) for c in range(s - 4, s)] == [1, 2, 2, 1] and s + STATUS_BEATS in found
+    assert {1, 2} <= set(engine.clips.values())
+    assert not any(s + STATUS_BEATS < c < at["over"] + 3 for c in found)
+    assert clip_fields(found[at["over"] + 3]) == (1, CLIP_LIMIT)
     return run
 
 
