@@ -412,7 +412,9 @@ proc reroute_changed {nets_before nets_after} {
     }
     lappend rerouted $name
   }
-  global_route -end_incremental
+  # A route that ends with overflow stops here, since congestion is not
+  # allowed; the report prints the final usage of each layer.
+  global_route -end_incremental -verbose
   block_memory_pin_vias
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
   clear_memory_pin_vias
