@@ -1,6 +1,6 @@
 # Layout pictures, and the worst-path excerpt of the sign-off run
 
-.PHONY: picture congestion-pictures worst-paths unit-nets
+.PHONY: picture picture-eco congestion-pictures worst-paths unit-nets
 
 # The picture is drawn from whatever routed DEF is there; it never rebuilds the layout.
 PICTURE_COMMIT ?= $(shell git rev-parse --short HEAD)
@@ -59,3 +59,12 @@ worst-paths: $(FLOW_RESULTS)/6_final.def
 	  PATHS_SDC=$(FUNC_SDC) PATHS_DELAY=min PATHS_REPORT=$(WORST_DIR)/timing/func/FF/hold.rpt \
 	  $(LAYOUT) -exit -no_splash -threads 4 scripts/worst_paths.tcl > $(WORST_DIR)/FF.log 2>&1 || (tail -5 $(WORST_DIR)/FF.log; exit 1)
 	python3 scripts/worst_paths.py $(WORST_DIR) --out runs/excerpts/worst_paths.rst
+
+# The ECO layout of release 1.3, with the cells that the ECO added marked
+ECO_PICTURE_DEF := $(FLOW_WORK)/results/asap7/$(TOP)/eco/6_final.def
+
+picture-eco:
+	@for file in $(ECO_PICTURE_DEF) $(FLOW_RESULTS)/6_final.def; do test -f $$file || { echo "$$file is missing: make eco-gds first"; exit 1; }; done
+	python3 scripts/layout_picture.py --def $(ECO_PICTURE_DEF) $(addprefix --lef ,$(PICTURE_LEFS)) \
+	  --commit $(PICTURE_COMMIT) --stage "ECO of release 1.3, routed" --mark-added $(FLOW_RESULTS)/6_final.def \
+	  --out doc/images/routed_eco.png

@@ -23,6 +23,8 @@ UNITS = [
 NEUTRAL = 0xDCDCDC
 INK = 0x202020
 MACRO_FRAME = 0x404040
+ADDED = 0xE8000B
+ADDED_MARGIN = 1.0
 
 PICTURE_WIDTH = 1200
 TEXT = 2.8
@@ -284,10 +286,27 @@ def separate(entries, spacing):
     return entries
 
 
-def draw(def_path, lef_paths, png_path, commit, stage):
+def component_names(def_path):
+    names = set()
+    inside = False
+    with open(def_path) as handle:
+        for line in handle:
+            if line.startswith("COMPONENTS "):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside and line.lstrip().startswith("- "):
+                names.add(unescape(line.split()[1]))
+    if not names:
+        raise Failure(f"{def_path} has no components")
+    return names
+
+
+def draw(def_path, lef_paths, png_path, commit, stage, start_path=None):
     sizes = read_sizes(lef_paths)
     design, die, cells, ports, nets = read_layout(def_path, sizes)
     units = spread_units(cells, nets)
+    start = component_names(start_path) if start_path else None
 
     picture = Picture()
     outline = picture.layer(0xFFFFFF, 0x000000, 1)
@@ -295,6 +314,7 @@ def draw(def_path, lef_paths, png_path, commit, stage):
     unit_layers = {name: picture.layer(colour) for name, colour in UNITS}
     macro_layers = {name: picture.layer(colour_mix(colour, 0.45), MACRO_FRAME, 2) for name, colour in UNITS}
     tag = picture.layer(0xFFFFFF, MACRO_FRAME, 1)
+    added_layer = picture.layer(ADDED)
     ink = picture.layer(INK)
 
     # Die and cells
@@ -314,6 +334,9 @@ def draw(def_path, lef_paths, png_path, commit, stage):
             if unit:
                 spots.setdefault(unit, []).append(box.center())
         counts[unit if unit else "none" if kind is None else "unassigned"] += 1
+        if start is not None and name not in start and not name.startswith("FILLER_"):
+            picture.box(added_layer, box.enlarged(ADDED_MARGIN, ADDED_MARGIN))
+            counts["added"] += 1
 
     # Unit names where each unit is densest
     for unit, centres in spots.items():
@@ -366,6 +389,8 @@ def draw(def_path, lef_paths, png_path, commit, stage):
     y = die.bottom - 4 * margin - ARROW - 2 * TEXT
     legend = [(name, unit_layers[name]) for name, _ in UNITS]
     legend.append(("no unit: clock tree, repair and hold buffers, taps, fill", neutral))
+    if start is not None:
+        legend.append((f"added by the ECO ({counts['added']} cells)", added_layer))
     for label, layer in legend:
         picture.box(layer, db.DBox(x, y - 0.3, x + TEXT, y + TEXT - 0.3))
         x += TEXT + 1.0
@@ -383,13 +408,15 @@ def main():
     parser.add_argument("--commit", required=True)
     parser.add_argument("--stage", default="routed")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--mark-added", dest="start_path", help="start DEF of an ECO: cells it lacks are marked")
     arguments = parser.parse_args()
 
     try:
-        for path in [arguments.def_path] + arguments.lef:
+        for path in [arguments.def_path] + arguments.lef + ([arguments.start_path] if arguments.start_path else []):
             if not os.path.isfile(path):
                 raise Failure(f"{path} is missing")
-        counts, macros = draw(arguments.def_path, arguments.lef, arguments.out, arguments.commit, arguments.stage)
+        counts, macros = draw(arguments.def_path, arguments.lef, arguments.out, arguments.commit, arguments.stage,
+                              arguments.start_path)
     except Failure as failure:
         print(f"picture: {failure}", file=sys.stderr)
         return 1
@@ -397,6 +424,8 @@ def main():
     for name, _ in UNITS:
         print(f"{name:12} {counts[name]:7} cells")
     print(f"{'no unit':12} {counts['none']:7} cells")
+    if arguments.start_path:
+        print(f"{'added':12} {counts['added']:7} cells")
     if counts["unassigned"]:
         print(f"{'unassigned':12} {counts['unassigned']:7} cells (no named neighbour)")
     for name, box, unit in macros:
