@@ -12,11 +12,34 @@ and the top sees the block through its LEF abstract and its SS and FF
 Liberty views. Port functions are in :doc:`interface`.
 
 The measured figures on this page come from the routed layout of release
-1.2, built by the record run of 7f984ea and again by the release commit: its
+1.2, built by the record run of 7f984ea and again by the release commit, and
+from the ECO layout of release 1.3 where a section says so: its
 hand-off views, the flow's own logs, the sign-off's checks of the same
 layout, ``make idle-power`` and ``make workload-power``. Each section says which. The port
 budgets are the constraints', and the latency and the configuration are the
 specification's.
+
+Release 1.3
+===========
+
+Release 1.3 is the ECO of release 1.2 that adds the clipping monitor to the
+status packet. For the top, the only functional change is in the packet:
+beat 0 bit 6 flags clipped output samples since the previous packet, and
+beat 3 bits 7:1 count them, stopping at 127 (:doc:`interface`, section
+Status packets). A top that ignores these bits sees release 1.2.
+
+Nothing else that the top uses moves. The ports, pins, outline, abstract,
+memories, supply grid, latency, segment time and port budgets are those of
+1.2, and the LEF abstract of the ECO layout is the same as 1.2's byte for
+byte. The 1.3 views are in ``views/eco/`` (``make eco-views``, built from
+``build/handoff_eco/`` by ``make eco-handoff``), next to the 1.2 views in
+``views/``, which stay valid for 1.2. The Liberty views of 1.3 differ from
+1.2's by at most 0.37 ps in an arc at SS and 0.16 ps at FF, where the ECO
+rerouted a net near a port path, and their area grows by 9.2 um2, the area of
+the 69 added cells less the 10 removed. Two scan chains grow, chain 3 by 8
+flops and chain 6 by 4 (section Scan), so a top that shifts patterns through
+the engine needs the 1.3 lengths. Power at idle and on the workload is 1.2's
+within 0.02 mW (section Power).
 
 Outline and pins
 ================
@@ -346,46 +369,59 @@ chain, so a reset while shifting leaves the chains alone.
 Scan
 ====
 
-Every register except the two synchronizer flops is a scan flop, 15,596 in
-all, in 8 chains from ``scan_in[i]`` to ``scan_out[i]``. The chains are
+Every register except the two synchronizer flops is a scan flop, 15,675 in
+release 1.2 and 15,687 in release 1.3, in 8 chains from ``scan_in[i]`` to
+``scan_out[i]``. The chains are
 stitched by location after a first global placement: the die is cut into 8
 north-south stripes with equal flop counts, chain 0 in the west. Once the
 clock tree stands, each chain's flops are put in a new order along the tree,
 leaf buffer by leaf buffer with the latest-clocked leaf first, so that
 most stretches stay on one leaf and the others run from a later- to an
-earlier-clocked leaf (``flow/scan_order.tcl``). The lengths come from the flow's stitch report
-(the ``FLW-0921`` lines of the placement log ``3_1_place_gp_skip_io.log``),
-which the reordering keeps.
+earlier-clocked leaf (``flow/scan_order.tcl``). The lengths of release 1.2
+come from the flow's stitch report (the ``FLW-0921`` lines of the placement
+log ``3_1_place_gp_skip_io.log``), which the reordering keeps. The ECO of
+release 1.3 puts its 12 new flops into chains 3 and 6, after the nearest
+chained flop of their own clock domain, and its log gives the new lengths
+(the ``FLW-0980`` lines of ``5_eco.log``).
 
 .. list-table::
    :header-rows: 1
 
    * - Chain
-     - Flops
+     - Flops, release 1.2
+     - Flops, release 1.3
      - Bit at ``scan_out``
    * - 0
-     - 1,949
+     - 1,959
+     - 1,959
      - inverted
    * - 1
-     - 1,950
-     - as shifted in
-   * - 2
-     - 1,949
+     - 1,959
+     - 1,959
      - inverted
-   * - 3
-     - 1,950
+   * - 2
+     - 1,960
+     - 1,960
      - as shifted in
+   * - 3
+     - 1,959
+     - 1,967
+     - inverted
    * - 4
-     - 1,949
+     - 1,959
+     - 1,959
      - inverted
    * - 5
-     - 1,950
+     - 1,960
+     - 1,960
      - as shifted in
    * - 6
-     - 1,949
+     - 1,959
+     - 1,963
      - inverted
    * - 7
-     - 1,950
+     - 1,960
+     - 1,960
      - as shifted in
 
 The kit's scan flop has only an inverted output, so each flop drives the next

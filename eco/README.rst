@@ -4,9 +4,9 @@ Release 1.3 patches
 
 Release 1.2 is frozen, so the clipping monitor of release 1.3 is kept here as
 patches against the 1.2 sources. ``make eco-sources`` (``flow/eco.mk``) copies
-``rtl/`` and ``tb/req_engine_tb.sv`` to ``build/eco/src`` and applies the
-patches there with ``patch -p1`` from the root of the copy, so ``rtl/`` and
-``tb/`` are never edited. The patched RTL is then synthesized and added to the
+``rtl/``, ``tb/req_engine_tb.sv`` and ``tests/gating/req_gating_tb.sv`` to
+``build/eco/src`` and applies the patches there with ``patch -p1`` from the
+root of the copy, so the 1.2 sources are never edited. The patched RTL is then synthesized and added to the
 routed 1.2 layout as *Sparse reflection equalizer engine: specification*,
 section "Release 1.3: clipping monitor as an ECO", describes.
 
@@ -20,6 +20,8 @@ section "Release 1.3: clipping monitor as an ECO", describes.
        unit
    * - ``tb.patch``
      - the top-level testbench of release 1.3
+   * - ``gating.patch``
+     - the clock-gating bench of release 1.3 (``tests/gating/README.rst``)
    * - ``design.json``
      - the design and bench of the patched copy, for the sign-off
 
