@@ -42,8 +42,9 @@ it learns a set with a gain of about 2 and freezes it, so an input sample of
 clips as its input is drawn. It places clipped beats in each of the last four
 cycles before a packet, sends two packets four cycles apart, drives the count
 past 127, requests a packet 700 cycles after the last clip, aborts segments
-with clipped blocks still in flight, resets in mid-count and raises
-``scan_en`` three times. The generator asserts each of these at its cycle
+with clipped blocks still in flight, resets in mid-count, and at the end
+raises ``scan_en`` for 40 cycles at idle with a count pending, then resets,
+after which a packet reports no clip. The generator asserts each of these at its cycle
 and recounts every packet from the drawn clips.
 
 Testbench
@@ -61,8 +62,10 @@ The patched bench differs from the locked one in three ways:
   well. Each run prints one line with the number of packets and clipped
   samples it checked.
 - Event code 0x09 drives ``scan_en`` to the event's value from its cycle on.
-  The RTL has no scan chains, so a high ``scan_en`` only holds every clock
-  gate open, and every output is still checked against the model.
+  In a netlist every flop then shifts, and the specification asks for a
+  reset after shift mode, so nothing is checked from the cycle ``scan_en``
+  rises to the release of the next reset. In RTL, which has no chains, a
+  high ``scan_en`` only holds every clock gate open.
 
 Note that a packet in the first two cycles of a reset still reports the clips
 before it, so the bench clears its own count when ``rst_n`` rises again, not

@@ -26,7 +26,7 @@
    real period_ns;
    int end_cycle;
    int check_from;
-@@ -103,6 +108,16 @@
+@@ -103,6 +108,21 @@
    int window_last_error;
    int adapt_cycles;
  
@@ -37,13 +37,18 @@
 +  int clip_packet_beat;
 +  bit clip_flag;
 +  bit clip_in_reset;
++
++  // shift mode: nothing is checked from the cycle scan_en rises to the
++  // release of the reset that must follow it
++  bit shift_unchecked;
++  bit shift_reset_seen;
 +  int clip_packets;
 +  int clip_samples;
 +
    int fail_count;
    int data_beats_seen;
    int status_beats_seen;
-@@ -136,7 +151,7 @@
+@@ -136,7 +156,7 @@
      logic [7:0] code;
      logic [31:0] value;
  
@@ -52,7 +57,7 @@
      events[0] = '1;
      $readmemh({folder, "stimulus.hex"}, stimulus);
      $readmemh({folder, "ready.hex"}, ready_changes);
-@@ -186,6 +201,15 @@
+@@ -186,6 +206,17 @@
      segment_cycles = -1;
      window_last_error = -1;
      adapt_cycles = -1;
@@ -63,12 +68,14 @@
 +    clip_packet_beat = 0;
 +    clip_flag = 1'b0;
 +    clip_in_reset = 1'b0;
++    shift_unchecked = 1'b0;
++    shift_reset_seen = 1'b0;
 +    clip_packets = 0;
 +    clip_samples = 0;
      fail_count = 0;
      data_beats_seen = 0;
      status_beats_seen = 0;
-@@ -195,6 +219,7 @@
+@@ -195,6 +226,7 @@
    // inputs for one cycle, applied at the edge that ends the previous one
  
    logic next_rst_n;
@@ -76,7 +83,7 @@
    logic next_in_valid;
    logic [1:0] next_in_kind;
    logic [63:0] next_in_data;
-@@ -215,6 +240,8 @@
+@@ -215,6 +247,8 @@
        event_entry = events[event_index];
        if (event_entry[39:32] == EVENT_RESET)
          next_rst_n = event_entry[0];
@@ -85,7 +92,7 @@
        if (event_entry[39:32] == EVENT_ERROR_DROP && int'(event_entry[63:40]) == cycle)
          dropped = 1'b1;
        event_index++;
-@@ -249,6 +276,7 @@
+@@ -249,6 +283,7 @@
      cycle_count++;
      plan_inputs(cycle_count);
      rst_n <= next_rst_n;
@@ -93,7 +100,7 @@
      in_valid <= next_in_valid;
      in_kind <= next_in_kind;
      in_data <= next_in_data;
-@@ -271,6 +299,7 @@
+@@ -271,6 +306,7 @@
      int beat;
      int measured;
      bit data_beat;
@@ -101,7 +108,34 @@
  
      current_cycle = cycle;
  
-@@ -312,6 +341,45 @@
+@@ -294,7 +330,25 @@
+     word = entry[31:16];
+     desired = entry[15:0];
+ 
+-    if (cycle < check_from)
++    // In a netlist every flop shifts while scan_en is high, so the state is
++    // known again only once a reset has been released.
++    if (scan_en === 1'b1)
++      shift_unchecked = 1'b1;
++    if (shift_unchecked) begin
++      if (rst_n !== 1'b1)
++        shift_reset_seen = 1'b1;
++      else if (shift_reset_seen) begin
++        shift_unchecked = 1'b0;
++        shift_reset_seen = 1'b0;
++        for (int i = 0; i < CLIP_DELAY; i++)
++          clip_recent[i] = 0;
++        clip_window = 0;
++        clip_packet_beat = 0;
++        clip_in_reset = 1'b0;
++      end
++    end
++
++    if (cycle < check_from || shift_unchecked)
+       return;
+ 
+     // port against the model
+@@ -312,6 +366,45 @@
                         out_data, word, segment, index, index + 1));
      end
  
@@ -147,7 +181,7 @@
      // takes
      if (in_valid === 1'b1 && in_ready === 1'b1) begin
        if (in_kind == 2'd1) begin
-@@ -390,6 +458,7 @@
+@@ -390,6 +483,7 @@
        $display("FIGURE adapt_cycles %0d", adapt_cycles);
      $display("case %s: %0d cycles, %0d data beats, %0d status beats, %0d new-data takes",
               test_name, end_cycle, data_beats_seen, status_beats_seen, take_count);
@@ -155,7 +189,7 @@
      if (fail_count == 0)
        $display("BENCH PASS");
      else
-@@ -406,6 +475,7 @@
+@@ -406,6 +500,7 @@
      current_cycle = 0;
      cycle_count = 0;
      next_rst_n = 1'b0;
@@ -163,7 +197,7 @@
  
      if (!$value$plusargs("test=%s", test_name)) begin
        $display("BENCH FAIL no +test=NAME given");
-@@ -414,17 +484,21 @@
+@@ -414,17 +509,21 @@
      period_ns = 1.0;
      if ($value$plusargs("period_ns=%f", period_ns))
        ;

@@ -755,21 +755,6 @@ def clips():
     at["long_idle_clips"] = pair_cycle(start, max(designs[start]))
     wanted.append((at["long_idle"] + 3, 37))
 
-    # shift mode during the outputs, at idle with the gates closed, and across a packet
-    run.idle(300)
-    pairs = spread(rng, range(0, 400), 30)
-    pairs.update(spread(rng, range(1200, 2048), 20))
-    start = clip_segment(pairs, 160)
-    end = last_take(start)
-    scans = [(pair_cycle(start, 500), pair_cycle(start, 540)), (end + 500, end + 540)]
-    scanned = end + 620
-    scans.append((scanned - 2, scanned + 12))
-    for first, last in scans:
-        run.scan += [(first, 1), (last, 0)]
-    at["scanned"] = request_at(run, scanned)
-    wanted.append((scanned + 3, 50))
-    at["scan_clips"] = pair_cycle(start, min(designs[start]))
-
     # aborts by configuration beats with clipped samples in flight: a short
     # segment whose packet goes out before its outputs, and a long one whose
     # packet waits behind them. The partial block of the second one is
@@ -812,6 +797,19 @@ def clips():
     start = clip_segment(spread(rng, range(0, 2048), 20), 166)
     request_at(run, last_take(start) + 1)
     wanted.append((after_outputs(last_take(start)), 20))
+
+    # Shift mode with a count pending, at idle with the gates closed. In a
+    # netlist every flop shifts, so the specification asks for a reset after
+    # it, and the next packet counts none of the clips before the shift.
+    run.idle(300)
+    start = clip_segment(spread(rng, range(0, 2048), 30), 160)
+    at["scan_clips"] = pair_cycle(start, max(designs[start]))
+    shift = after_outputs(last_take(start)) + 500
+    run.scan += [(shift, 1), (shift + 40, 0)]
+    run.wait_until(shift + 42)
+    run.reset(MINIMUM_RESET)
+    at["scanned"] = request_at(run, run.cycle)
+    wanted.append((at["scanned"] + 3, 0))
     engine = finish(run)
 
     # the tones part is the tones case
@@ -845,13 +843,14 @@ def clips():
     assert {1, 2} <= set(engine.clips.values())
     assert at["long_idle"] - at["long_idle_clips"] >= 500
     assert [clipped(c) for c in (at["reset"], at["reset"] + 1)] == [2, 1]
-    assert run.releases[-1] - at["reset"] == MINIMUM_RESET
+    assert at["reset"] + MINIMUM_RESET in run.releases
     assert not any(at["reset"] < c < at["after_reset"] + 3 for c in found)
     assert at["short_abort"] + 3 < at["short_abort_clips"]
     assert at["long_abort"] < at["long_abort_last"] <= at["long_abort_packet"] - 3
     before = max(c for c in found if c < run.scan[0][0])
-    assert before - 3 < at["scan_clips"] < run.scan[0][0]
+    assert before - 3 < at["scan_clips"] < run.scan[0][0] - 400
     assert not any(before < c < at["scanned"] + 3 for c in found)
+    assert run.releases[-1] > run.scan[-1][0]
     return run
 
 
