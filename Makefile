@@ -213,7 +213,7 @@ signoff: gds check-clock-tree check-gating-timing check-scan check-floorplan che
 	python3 scripts/check_vt_share.py $(FLOW_RESULTS)/6_final.def
 	signoff run $(SIGNOFF) --out $(BUILD)/signoff/full -j 4 $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory check-correlation
-	$(MAKE) --no-print-directory eco-signoff
+	$(MAKE) --no-print-directory eco-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
 
 eco-signoff: eco-gds eco-check-edits eco-check-clock-tree eco-check-gating-timing eco-check-scan eco-check-floorplan eco-check-vt \
   eco-xcheck eco-gating
