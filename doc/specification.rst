@@ -917,6 +917,27 @@ use. The release record lists them. The sign-off configuration of the ECO
 and keeps ports, pins, pin order, outline, placement and the clock tree,
 except for the cells that the patch removes and the flops that it adds.
 
+Verification of release 1.3
+----------------------------
+
+The 1.3 testbench is a patch to a copy of the locked testbench
+(``eco/tb.patch``), run on the 1.3 vectors that the model writes with its
+clipping monitor on. Besides comparing every status word with the model, it
+adds up the clips of the data beats that it sees by output cycle and checks
+flag 6 and the count of each packet against the window rule, and it can
+raise ``scan_en``. Its run ``clips`` takes the place of ``tones``, whose
+scenario it starts with, and then works every case of the plan's review:
+clips in s - 4 to s - 1, clips whose events reach the status unit while a
+packet is sent, packets four cycles apart, zero to two clips a beat, counts
+of 127, 128 and 600, a request 700 cycles after the last clip, aborts by
+configuration beats with clipped blocks in flight, a reset at the minimum
+in mid-count, and shift mode with a count pending, followed by the reset
+that shift mode needs. The gating bench of 1.3 (``eco/gating.patch``)
+requires the status gate to pass every edge at which ``clip_event`` is
+non-zero, in place of a wake, and its case ``gating_clips`` closes every gate
+after clipped beats. The ECO layout and its figures against this plan are
+in ``runs/eco_clip_monitor.rst``.
+
 Levels
 ======
 
