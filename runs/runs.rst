@@ -311,3 +311,31 @@ adjusted capacity, which detailed routing resolved with no violation.
      - 55.1%
      - 8.3%
      - ``release_1_2.rst`` (3cee54a, the layout of 7f984ea built again)
+   * - eco_trial_1
+     - 2
+     - ECO stage on the routed 1.2 layout, to GDS (flow only)
+     - 66,858
+     - 30,717
+     - +39.1 (flow)
+     - 0.00
+     - -20.5 at FF before the stage's hold round (flow), at the scan input
+       of an added flop
+     - 0
+     - 0
+     - 55.1%
+     - 8.3%
+     - ``eco_clip_monitor.rst``
+   * - eco_1_3
+     - 2
+     - ECO stage, GDS, whole sign-off of the ECO configuration (FAIL:
+       gatesim, record)
+     - 66,857
+     - 30,717
+     - +39.3
+     - 0.00
+     - +6.3 at FF
+     - 0
+     - 0
+     - 55.1%
+     - 8.3%
+     - ``eco_clip_monitor.rst`` (fe3d78c)
