@@ -522,31 +522,46 @@ views only, and their share is an estimate.
    * - Condition
      - Release 1.1 (mW)
      - Release 1.2 (mW)
+     - Release 1.3 (mW)
      - Source
    * - workload, total
      - 81.9
-     - 65.7
+     - 65.74
+     - 65.76
      - the sign-off's ``power`` check on each release's layout
    * - workload, memories
      - 34.4
+     - 22.9
      - 22.9
      -
    * - workload, clock network
      - 8.1
      - 6.7
+     - 6.7
      -
    * - idle, total
      - 49.3
-     - 2.8
-     - ``make idle-power`` on each release's routed layout
+     - 2.84
+     - 2.84
+     - ``make idle-power`` on each release's routed layout (``make
+       eco-idle-power`` for 1.3)
    * - idle, memories
      - 22.3
+     - 0.8
      - 0.8
      -
    * - idle, clock network
      - 6.6
      - 0.9
+     - 0.9
      -
+
+The 1.3 ECO adds 0.02 mW on the workload and nothing visible at idle: its
+twelve flops sit behind the tail's and the status unit's gates, and its
+logic switches only with clipped output beats. By unit, ``make
+eco-workload-power`` gives the tail 1.79 mW (1.78 in 1.2) and the status
+unit 0.40 mW (0.39), and every other unit and memory as in 1.2; at idle
+every unit reads as in 1.2.
 
 The workload figure includes the stated power of the memories (1.5 mW for
 each 128 x 64 and 256 x 64 macro and 2.5 mW for each 256 x 128, 12 mW in
