@@ -27,7 +27,51 @@ of ``signoff/req_engine_eco.toml``. The record run wrote both levels'
 figures to ``runs/signoff.csv``. The commits after 19daafb add documents and
 that table only, so both runs build the same layouts.
 
-RECORD
+Record run
+==========
+
+The record run took 78 minutes on 8 threads. Its verdict lines
+(``excerpts/signoff_19daafb.txt``)::
+
+  # signoff/req_engine.toml (release 1.2)
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  equiv        6 of 6 items passed, 499 s
+  PASS  gatesim      24 of 24 items passed, 1503 s
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  figures: ... cell_area_um2=11330 wire_length_um=4.2054e+05 power_mw=65.738 ... setup_slack_ns=0.039275 hold_slack_ns=0.006278
+  SIGNOFF PASS req_engine: 29 passed; not applicable: frozen, antenna, levels, faults, record
+  PASS timing correlation: 8 figures within 2.0 ps
+  # signoff/req_engine_eco.toml (release 1.3)
+  PASS  frozen       7 of 7 items passed, 177 s
+  PASS  equiv        6 of 6 items passed, 554 s
+  PASS  gatesim      24 of 24 items passed, 1500 s
+  PASS  goals        8 of 8 items passed, 0 s
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  figures: ... synth_cells=60986 ... cell_area_um2=11339 wire_length_um=4.2234e+05 power_mw=65.764 ... setup_slack_ns=0.039274 hold_slack_ns=0.006278
+  SIGNOFF PASS req_engine_eco: 30 passed; not applicable: antenna, levels, faults, record
+  PASS timing correlation: 8 figures within 2.0 ps
+
+Its own checks (``excerpts/own_checks_19daafb.txt``), on the ECO layout and
+the patched RTL::
+
+  eco cones: 8 registers changed, 12 added, 57 cells of logic to add, 39 nets reused
+  [INFO FLW-0983] ECO adds 69 cells (12 flops, 0 hold buffers, 10.1 um2), removes 10; 114 nets are routed again
+  eco cones: the layout has the changed logic (15743 registers compared by 24576 patterns)
+  slow: 15695 sinks, insertion 284.7 ps (...), skew 29.8 ps (...)
+  fast: 15695 sinks, insertion 184.1 ps (...), skew 25.2 ps (...)
+  gating SS setup: 550.0 ps ..., 48 gate enables timed
+  gating FF hold: 67.4 ps ..., 48 gate enables timed
+  every chain shifted its pattern through
+  scan chains: 1959 1959 1960 1967 1959 1960 1963 1960 of 15687 scan flops
+  floorplan check: pass
+  SLVT share 8.3% (limit 28%)
+  XCHECK PASS
+  gating: 10 passed, 0 failed, 0 without a verdict
+
+The 1.2 layout came out as in the release run of 1.2 (same figures, same
+``runs/signoff.csv`` rows), and the ECO layout as the one that
+``eco_clip_monitor.rst`` records, byte for byte (``6_final.odb`` sha256
+c033a68da75e...).
 
 RELEASE
 

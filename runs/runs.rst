@@ -339,3 +339,17 @@ adjusted capacity, which detailed routing resolved with no violation.
      - 55.1%
      - 8.3%
      - ``eco_clip_monitor.rst`` (fe3d78c)
+   * - record_1_3
+     - 2
+     - both levels: GDS, ECO, whole sign-offs with --record (SIGNOFF PASS
+       at both)
+     - 66,857
+     - 30,717
+     - +39.3
+     - 0.00
+     - +6.3 at FF
+     - 0
+     - 0
+     - 55.1%
+     - 8.3%
+     - ``release_1_3.rst`` (19daafb)

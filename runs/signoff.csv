@@ -15,3 +15,19 @@ req_engine,setup_slack_ns,0.039275
 req_engine,synth_cells,61119
 req_engine,timed_endpoints,63970
 req_engine,wire_length_um,420537
+req_engine_eco,bench_adapt_cycles,15677
+req_engine_eco,bench_latency_cycles,135
+req_engine_eco,bench_segment_cycles,2117
+req_engine_eco,cell_area_um2,11338.7
+req_engine_eco,core_area_um2,30717.3
+req_engine_eco,die_area_um2,31525
+req_engine_eco,excepted_endpoints,8
+req_engine_eco,exceptions,6
+req_engine_eco,hold_slack_ns,0.006278
+req_engine_eco,max_delays_ns,1
+req_engine_eco,period_ns,1
+req_engine_eco,power_mw,65.764
+req_engine_eco,setup_slack_ns,0.039274
+req_engine_eco,synth_cells,60986
+req_engine_eco,timed_endpoints,64018
+req_engine_eco,wire_length_um,422336
