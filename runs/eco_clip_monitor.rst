@@ -26,6 +26,31 @@ sign-off's ``equiv`` check is the proof, and ``make eco-check-edits`` runs
 the same finder on the ECO layout, where it must find nothing, and on the
 1.2 layout, where it must find the 20 registers.
 
+The 1.3 testbench on the 1.2 RTL
+================================
+
+The patched testbench must see the difference. Its run ``clips``, on the
+1.3 vectors, in the simulator, fails on the 1.2 RTL and passes on the
+patched RTL (both at 595a818, by hand outside make)::
+
+    1.2 RTL:
+    BENCH FAIL cycle 37917: status word a001, expected a041
+    BENCH FAIL cycle 37917: clip flag 0, expected 1 (743 clipped samples since the previous packet)
+    BENCH FAIL cycle 37920: clip count 0, expected 743 clipped samples since the previous packet
+    clip monitor: 13 packets and 1651 clipped samples checked
+    BENCH FAIL 41 mismatches in case clips
+
+    patched RTL:
+    case clips: 99270 cycles, 36154 data beats, 92 status beats, 9076 new-data takes
+    clip monitor: 23 packets and 1749 clipped samples checked
+    BENCH PASS
+
+With the 1.2 vectors, which carry no clips in their status words, the
+patched testbench passes all twelve runs on the 1.2 RTL. Ten hand mutants of
+the patched RTL (the load of the s - 2 clips, the saturation, one lane, the
+pending flag kept or lost, the count's reset and others) were each caught by
+``clips``; ``tones`` alone caught three of them.
+
 Runs
 ====
 
