@@ -49,7 +49,8 @@ With the 1.2 vectors, which carry no clips in their status words, the
 patched testbench passes all twelve runs on the 1.2 RTL. Ten hand mutants of
 the patched RTL (the load of the s - 2 clips, the saturation, one lane, the
 pending flag kept or lost, the count's reset and others) were each caught by
-``clips``; ``tones`` alone caught three of them.
+the first version of ``clips``, before its shift part changed; ``tones``
+alone caught three of them. They were not run again on the final case.
 
 Runs
 ====
