@@ -46,11 +46,16 @@ patched RTL (both at 595a818, by hand outside make)::
     BENCH PASS
 
 With the 1.2 vectors, which carry no clips in their status words, the
-patched testbench passes all twelve runs on the 1.2 RTL. Ten hand mutants of
-the patched RTL (the load of the s - 2 clips, the saturation, one lane, the
-pending flag kept or lost, the count's reset and others) were each caught by
-the first version of ``clips``, before its shift part changed; ``tones``
-alone caught three of them. They were not run again on the final case.
+patched testbench passes all twelve runs on the 1.2 RTL. Six hand mutants of
+the patched RTL, run on the final ``clips`` case in the same way, were each
+caught::
+
+    read_load: 5 mismatch lines, BENCH FAIL 5 mismatches in case clips        (count cleared, not loaded, in the read cycle)
+    no_saturation: 7 mismatch lines, BENCH FAIL 7 mismatches in case clips    (no stop at 127)
+    one_lane: 12 mismatch lines, BENCH FAIL 23 mismatches in case clips       (second lane not counted)
+    flag_incoming: 12 mismatch lines, BENCH FAIL 42 mismatches in case clips  (flag only from pending clips)
+    no_valid: 12 mismatch lines, BENCH FAIL 22 mismatches in case clips       (clip_beat without total_valid)
+    count_no_reset: 11 mismatch lines, BENCH FAIL 11 mismatches in case clips (count kept through reset)
 
 Runs
 ====

@@ -80,8 +80,9 @@ What went unchecked
 
 * The ECO stage's edits come from random patterns; the proof is the
   sign-off's ``equiv``, which passed at both runs.
-* The sign-off's mutant draw put no mutant into the new logic; the ten hand
-  mutants of the 1.3 bench's verification were run once, outside make.
+* The sign-off's mutant draw put no mutant into the new logic; six hand
+  mutants of it were run once on ``clips``, outside make, and all caught
+  (``eco_clip_monitor.rst``).
 * Shift mode is tested as the specification allows it, with a reset after;
   at gate level the sign-off holds ``scan_en`` low, and the scan shift
   simulation covers the chains.
