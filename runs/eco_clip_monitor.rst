@@ -251,5 +251,5 @@ What was not checked
 The finder's patterns only point at the edits, and the proof is the
 sign-off's ``equiv``. The gating bench and the four-state check ran on the
 patched RTL only. The new logic held no mutant of the sign-off's draw, so
-the mutants that cover it are the ten hand mutants of the 1.3 testbench's
-verification (all caught by ``clips``), not the sign-off's.
+the mutants that cover it are the six hand mutants above, run outside make,
+not the sign-off's.
