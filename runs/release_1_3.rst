@@ -75,6 +75,15 @@ c033a68da75e...).
 
 RELEASE
 
+Release 1.2 from its own checkout
+=================================
+
+``make gds`` on a clean checkout of 3cee54a took 3.7 minutes on 8 threads
+and wrote a ``6_final.odb`` with sha256 edc959609221..., the same bytes as
+the 1.2 database that ``make`` builds on the 1.3 commits and the layout that
+the 1.2 port-timing table names, so release 1.2 still builds from its
+checkout.
+
 What went unchecked
 ===================
 
