@@ -73,7 +73,46 @@ The 1.2 layout came out as in the release run of 1.2 (same figures, same
 ``eco_clip_monitor.rst`` records, byte for byte (``6_final.odb`` sha256
 c033a68da75e...).
 
-RELEASE
+Release run
+===========
+
+The release commit is f2a73a3. ``make signoff SIGNOFF_FLAGS=--release`` on
+a clean checkout of it took 75 minutes and gave **SIGNOFF PASS** at both
+levels with nothing open, the lock, the rebuilt views and the recorded
+figures passing at each (``excerpts/signoff_f2a73a3.txt``)::
+
+  # signoff/req_engine.toml (release 1.2)
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  rebuilt      3 of 3 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS req_engine: 30 passed; not applicable: frozen, antenna, levels, faults
+  PASS timing correlation: 8 figures within 2.0 ps
+  # signoff/req_engine_eco.toml (release 1.3)
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  rebuilt      3 of 3 items passed, 0 s
+  PASS  frozen       7 of 7 items passed, 171 s
+  PASS  goals        8 of 8 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS req_engine_eco: 31 passed; not applicable: antenna, levels, faults
+  PASS timing correlation: 8 figures within 2.0 ps
+
+``make handoff`` on the same checkout then built and checked the views of
+both layouts::
+
+  # release 1.2 layout, build/handoff
+  handoff check: 0 failures
+  PASS port timing: 960 arcs, none more than 2 ps from the flat timing
+  PASS timing correlation: 8 figures within 2.0 ps
+  the hand-off checks fail on their bad cases
+  # release 1.3 ECO layout, build/handoff_eco
+  handoff check: 0 failures
+  PASS port timing: 960 arcs, none more than 2 ps from the flat timing
+  PASS timing correlation: 8 figures within 2.0 ps
+  the hand-off checks fail on their bad cases
+
+CI (``.ci/run`` with an empty HOME) on a clean checkout of f2a73a3 ended
+``14 passed, 0 failed`` in 12.8 minutes, while the release run shared the
+machine.
 
 Release 1.2 from its own checkout
 =================================

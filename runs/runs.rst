@@ -353,3 +353,17 @@ adjusted capacity, which detailed routing resolved with no violation.
      - 55.1%
      - 8.3%
      - ``release_1_3.rst`` (19daafb)
+   * - release_1_3
+     - 2
+     - both levels: GDS, ECO, whole sign-offs with --release (SIGNOFF PASS
+       at both), hand-off of both
+     - 66,857
+     - 30,717
+     - +39.3
+     - 0.00
+     - +6.3 at FF
+     - 0
+     - 0
+     - 55.1%
+     - 8.3%
+     - ``release_1_3.rst`` (f2a73a3)
