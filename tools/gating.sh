@@ -1,19 +1,20 @@
 #!/bin/sh
-# Clock-gating bench of req_engine in Poppy, one run a case, on rtl/ or the RTL folder given
+# Clock-gating bench of req_engine (or the top in GATING_TOP) in Poppy, one run a case, on rtl/ or the RTL folder given
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 rtl=${1:-$root/rtl}
 build=${GATING_BUILD:-/var/cache/req_engine/gating}
 taps=${TAIL_TAPS:-2}
+top=${GATING_TOP:-req_engine}
 seed=${SEED:-1}
 
 if ! command -v poppy >/dev/null 2>&1; then
   echo "gating: poppy not found" >&2
   exit 2
 fi
-if [ ! -f "$rtl/req_engine.v" ]; then
-  echo "gating: no req_engine.v in $rtl" >&2
+if [ ! -f "$rtl/$top.v" ]; then
+  echo "gating: no $top.v in $rtl" >&2
   exit 2
 fi
 rtl=$(cd "$rtl" && pwd)
@@ -37,14 +38,15 @@ fi
 out=$build/$(basename "$rtl")
 mkdir -p "$out" || exit 2
 
-# The design's own file list, taken from the RTL folder under test
+# The design's own file list, taken from the RTL folder under test, with the
+# top's file in place of req_engine.v
 list=$out/files.f
 {
   echo "$bench"
   echo "$root/tests/xcheck/icg_model.v"
   ls "$root"/models/*.v
   python3 -c 'import json, sys; print("\n".join(f.split("/")[-1] for f in json.load(open(sys.argv[1]))["files"]))' \
-    "$root/design.json" | sed "s|^|$rtl/|"
+    "$root/design.json" | sed -e "s|^req_engine\.v\$|$top.v|" -e "s|^|$rtl/|"
 } > "$list" || exit 2
 while read -r file; do
   if [ ! -f "$file" ]; then
