@@ -32,6 +32,7 @@ export DIE_AREA   = 0 0 250.02 126.09
 export CORE_AREA  = 1.08 1.08 248.94 125.01
 
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan.tcl
+export PIN_PLACEMENT_TCL   = $(FLOW_DIR)/frozen_pins.tcl
 export MACRO_ROWS_HALO_X   = 1.0
 export MACRO_ROWS_HALO_Y   = 1.08
 export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl

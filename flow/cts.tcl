@@ -47,7 +47,18 @@ foreach iterm [$clock_net getITerms] {
   $gate setPlacementStatus PLACED
 }
 utl::info FLW 940 "[llength $::memory_clock_gates] memory clock gates taken off the tree"
-if {[llength $::memory_clock_gates] != 8} {
-  utl::error FLW 941 "expected 8 memory clock gates, found [llength $::memory_clock_gates]"
+
+# One gate for each memory clock pin
+set memory_clock_pins 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
+      incr memory_clock_pins
+    }
+  }
+}
+if {[llength $::memory_clock_gates] != $memory_clock_pins} {
+  utl::error FLW 941 "expected $memory_clock_pins memory clock gates, found [llength $::memory_clock_gates]"
 }
 detailed_placement

@@ -14,7 +14,8 @@ pin-table: doc/pin_table.rst
 # activity is what the power at idle is computed from. Like the hand-off
 # views, these targets take the routed layout as it is and never rebuild it.
 IDLE_DIR := $(BUILD)/idle
-IDLE_SOURCES := tests/power/idle_power_tb.sv $(foreach m,$(MEMORY_LIBS),models/$(basename $(notdir $(m))).v)
+IDLE_BENCH ?= tests/power/idle_power_tb.sv
+IDLE_SOURCES := $(IDLE_BENCH) $(foreach m,$(MEMORY_LIBS),models/$(basename $(notdir $(m))).v)
 
 ifdef idle_simulation
 $(IDLE_DIR)/idle.vcd: $(HANDOFF_WORK)/routed.sha $(IDLE_SOURCES) $(SCAN_DIR)/cells.f
@@ -34,7 +35,7 @@ idle_libs = $(foreach vt,$(SYNTH_VTS),$(foreach group,INVBUF SIMPLE AO OA SEQ,\
 
 $(IDLE_DIR)/power.log: $(IDLE_DIR)/idle.vcd scripts/activity_power.tcl scripts/power_units.py
 	POWER_NETLIST=$(ROUTED_RESULTS)/6_final.v POWER_SPEF=$(ROUTED_RESULTS)/6_final.spef POWER_ACTIVITY=$< \
-	  POWER_SCOPE=idle_power_tb/dut POWER_LIBS="$(idle_libs)" POWER_INSTANCES=$(IDLE_DIR)/instances.txt \
+	  POWER_SCOPE=idle_power_tb/dut POWER_TOP=$(TOP) POWER_LIBS="$(idle_libs)" POWER_INSTANCES=$(IDLE_DIR)/instances.txt \
 	  POWER_TITLE="idle power" sta -exit -no_splash scripts/activity_power.tcl > $@.partial 2>&1; \
 	  status=$$?; grep -h "^idle power\|^FAIL" $@.partial; test $$status -eq 0
 	python3 scripts/power_units.py $(IDLE_DIR)/instances.txt --def $(ROUTED_RESULTS)/6_final.def --title "idle power" \
@@ -50,12 +51,13 @@ idle-power: $(IDLE_DIR)/power.log
 # sign-off's power check does not; its total leaves out the stated memory
 # power that the sign-off adds.
 WORKLOAD_DIR := $(BUILD)/workload
+WORKLOAD_BENCH ?= tb/req_engine_tb.sv
 
 ifdef workload_simulation
-$(WORKLOAD_DIR)/activity.saif: $(HANDOFF_WORK)/routed.sha tb/req_engine_tb.sv $(SCAN_DIR)/cells.f
+$(WORKLOAD_DIR)/activity.saif: $(HANDOFF_WORK)/routed.sha $(WORKLOAD_BENCH) $(SCAN_DIR)/cells.f
 	mkdir -p $(WORKLOAD_DIR)
 	rm -f $@
-	printf '%s\n' -f $(abspath $(SCAN_DIR))/cells.f $(abspath tb/req_engine_tb.sv $(foreach m,$(MEMORY_LIBS),models/$(basename $(notdir $(m))).v) $(ROUTED_RESULTS)/6_final.v) \
+	printf '%s\n' -f $(abspath $(SCAN_DIR))/cells.f $(abspath $(WORKLOAD_BENCH) $(foreach m,$(MEMORY_LIBS),models/$(basename $(notdir $(m))).v) $(ROUTED_RESULTS)/6_final.v) \
 	  > $(WORKLOAD_DIR)/workload.f
 	$(call workload_simulation,$(WORKLOAD_DIR)/workload.f,$@,$(WORKLOAD_DIR)/simulation.log); \
 	  status=$$?; tail -4 $(WORKLOAD_DIR)/simulation.log; test $$status -eq 0 -a -s $@
@@ -67,7 +69,7 @@ endif
 
 $(WORKLOAD_DIR)/power.log: $(WORKLOAD_DIR)/activity.saif scripts/activity_power.tcl scripts/power_units.py
 	POWER_NETLIST=$(ROUTED_RESULTS)/6_final.v POWER_SPEF=$(ROUTED_RESULTS)/6_final.spef POWER_ACTIVITY=$< \
-	  POWER_SCOPE=req_engine_tb/dut POWER_LIBS="$(idle_libs)" POWER_INSTANCES=$(WORKLOAD_DIR)/instances.txt \
+	  POWER_SCOPE=req_engine_tb/dut POWER_TOP=$(TOP) POWER_LIBS="$(idle_libs)" POWER_INSTANCES=$(WORKLOAD_DIR)/instances.txt \
 	  POWER_TITLE="workload power" sta -exit -no_splash scripts/activity_power.tcl > $@.partial 2>&1; \
 	  status=$$?; grep -h "^workload power\|^FAIL" $@.partial; test $$status -eq 0
 	python3 scripts/power_units.py $(WORKLOAD_DIR)/instances.txt --def $(ROUTED_RESULTS)/6_final.def --title "workload power" \

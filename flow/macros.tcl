@@ -43,8 +43,9 @@ proc place_memory {inst left orient} {
   # x snaps to the 4 nm grid of the database. y snaps down to the 48 nm M4
   # track pitch, because the memories' M4 pins are on tracks only from such
   # an origin; 36 nm off, the router found no access point on 1,281 pins.
+  # The floor allows for rounding, where the origin falls on a track.
   set x [expr {round($left * $dbu / 4.0) * 4.0 / $dbu}]
-  set y [expr {floor(($top - $height) * $dbu / 48.0) * 48.0 / $dbu}]
+  set y [expr {floor(($top - $height) * $dbu / 48.0 + 1e-6) * 48.0 / $dbu}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
   return [expr {$x + $width}]

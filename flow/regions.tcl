@@ -217,7 +217,10 @@ foreach unit {intake fwd_fft bin_stage inv_fft tail adapt} {
   set room 0.0
   foreach box [dict get $regions $unit] {
     lassign $box left bottom right top
-    if {$left < $core_left || $bottom < $core_bottom || $right > $core_right || $top > $core_top || $left >= $right || $bottom >= $top} {
+    # Snapped edges carry rounding, so the test allows a thousandth of a nanometre.
+    set slack 1e-6
+    if {$left < $core_left - $slack || $bottom < $core_bottom - $slack || $right > $core_right + $slack ||
+        $top > $core_top + $slack || $left >= $right || $bottom >= $top} {
       utl::error FLW 963 [format "region of $unit (%.1f %.1f %.1f %.1f) does not fit the core" {*}$box]
     }
     odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \

@@ -123,7 +123,8 @@ check-clock-tree: $(FLOW_RESULTS)/6_final.def
 # time. The second copy leaves out the primitives, which the first defines.
 SCAN_DIR := $(BUILD)/scan
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
-SCAN_SOURCES := tests/scan/scan_shift_tb.sv $(foreach m,$(MEMORY_LIBS),models/$(basename $(notdir $(m))).v)
+SCAN_BENCH ?= tests/scan/scan_shift_tb.sv
+SCAN_SOURCES := $(SCAN_BENCH) $(foreach m,$(MEMORY_LIBS),models/$(basename $(notdir $(m))).v)
 SCAN_CHAINS = $$(sed -n 's/.*Chain \([0-9]*\): \([0-9]*\) flops.*/+chain\1=\2/p' $(FLOW_LOGS)/3_1_place_gp_skip_io.log | sort -u)
 
 $(SCAN_DIR)/cells.f:

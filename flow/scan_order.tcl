@@ -34,10 +34,25 @@ proc stretch_source {net} {
   }
 }
 
+# Spare flops stand outside the chains, with SI and SE tied low.
+proc tied {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach load [$net getITerms] {
+    if {[string match TIE* [[[$load getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set next {}
 set flop_count 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[tied [$inst findITerm SE]]} continue
   incr flop_count
   set source [stretch_source [[$inst findITerm SI] getNet]]
   if {$source eq ""} {

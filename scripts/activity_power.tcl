@@ -37,7 +37,7 @@ foreach memory $memories {
 }
 
 read_verilog $::env(POWER_NETLIST)
-if {[catch {link_design req_engine} message]} {
+if {[catch {link_design $::env(POWER_TOP)} message]} {
   fail "the netlist does not link: $message"
 }
 read_spef $::env(POWER_SPEF)

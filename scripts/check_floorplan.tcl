@@ -10,14 +10,24 @@ proc fail {text} {
 }
 
 # Layout settings
+# A derivative's settings include the engine's and then override some.
 set settings {}
-set config [open $::env(FLOW_CONFIG)]
-foreach line [split [read $config] "\n"] {
-  if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> key value]} {
-    dict set settings $key $value
+proc read_settings {path} {
+  upvar settings settings
+  set config [open $path]
+  foreach line [split [read $config] "\n"] {
+    if {[regexp {^\s*include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$} $line -> included]} {
+      read_settings [file join [file dirname $path] $included]
+    } elseif {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> key value]} {
+      dict set settings $key $value
+    } elseif {[regexp {^\s*include\s} $line]} {
+      puts "FAIL settings: can't follow '$line' in $path"
+      exit 1
+    }
   }
+  close $config
 }
-close $config
+read_settings $::env(FLOW_CONFIG)
 
 # Target figures
 set utilization_max 0.60
@@ -70,7 +80,7 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[$core dx] * [$core dy] / $dbu / $dbu}]
 set utilization [expr {$cell_area / $core_area}]
-puts "utilization [format %.1f [expr {100 * $utilization}]]% of [format %.0f $core_area] um2, memories included"
+puts "utilization [format %.1f [expr {100 * $utilization}]]% of [format %.0f $core_area] um2, memories included ([format %.0f $cell_area] um2 placed)"
 if {$utilization > $utilization_max} {
   fail "utilization [format %.1f [expr {100 * $utilization}]]% is over [expr {100 * $utilization_max}]%"
 }
@@ -303,8 +313,27 @@ proc follow {net} {
   return $found
 }
 
+# Spare flops, with SE tied low, stand outside the chains.
 set chains [dict get $settings SCAN_CHAINS]
-set scan_flops [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] SDFH*]]
+set scan_flops 0
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set enable [[$inst findITerm SE] getNet]
+  set tied 0
+  if {$enable ne "NULL"} {
+    foreach iterm [$enable getITerms] {
+      if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+  }
+  if {$tied} {
+    incr spare_flops
+  } else {
+    incr scan_flops
+  }
+}
 set plain_flops [llength [lsearch -all -regexp [lmap inst [$block getInsts] {[$inst getMaster] getName}] {^DFF(HQN|HQ|L)}]]
 if {$plain_flops} {
   fail "$plain_flops rising-edge flops have no scan"
@@ -331,7 +360,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   lappend lengths $length
   incr on_chains $length
 }
-puts "scan chains: $lengths of $scan_flops scan flops"
+puts "scan chains: $lengths of $scan_flops scan flops[expr {$spare_flops ? ", $spare_flops spare flops outside them" : ""}]"
 if {$on_chains != $scan_flops} {
   fail "[expr {$scan_flops - $on_chains}] scan flops are on no chain"
 }
