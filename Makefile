@@ -13,13 +13,14 @@ FLOW_HOME   ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 FUNC_SDC    := constraints/req_engine_func.sdc
 SIGNOFF     := signoff/req_engine.toml
+FLOW_CONFIG := flow/config.mk
 
 RTL_FILES   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 comma := ,
 space := $(subst ,, )
 
-.PHONY: all synth frozen-pins floorplan place equivalence early check-floorplan check-vt check-own-fails signoff-design check-model check-units xcheck check signoff signoff-record eco-signoff clean FORCE
+.PHONY: all synth frozen-pins floorplan place equivalence early check-floorplan check-vt check-own-fails signoff-design check-model check-units xcheck check signoff level-signoff signoff-record eco-signoff clean FORCE
 all: place
 
 # Content stamps
@@ -50,13 +51,13 @@ include tests/gating/gating.mk
 # The platform sets its own list of barred cells, so ours goes on the command line.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFL* DHL* DLL*
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) FLOW_VARIANT=base \
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(CURDIR)/$(FLOW_WORK) FLOW_VARIANT=base \
   NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_DIR)/$(TOP).v \
   DONT_USE_CELLS="$(DONT_USE)" LAYOUT_SCAN_FREE=1 $(LAYOUT_ARGS)
 
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/frozen_pins.tcl flow/macros.tcl flow/scan_swap.tcl flow/regions.tcl \
-  flow/tapcell.tcl flow/pdn.tcl flow/floorplan_def.tcl $(FUNC_SDC)
-PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl flow/band_release.tcl flow/place_report.tcl
+  flow/tapcell.tcl flow/pdn.tcl flow/floorplan_def.tcl $(FUNC_SDC) $(DERIVATIVE_FLOORPLAN_INPUTS)
+PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl flow/band_release.tcl flow/place_report.tcl $(DERIVATIVE_PLACE_INPUTS)
 
 $(STAMPS)/floorplan.sha: $(SYNTH_DIR)/$(TOP).v $(FLOORPLAN_INPUTS) FORCE
 	$(call stamp,$(DONT_USE) $(THREADS))
@@ -99,7 +100,7 @@ early: $(FLOW_RESULTS)/3_place.def
 
 # Own checks
 check-floorplan: $(FLOW_RESULTS)/3_place.def
-	FLOORPLAN_DEF=$< FLOW_CONFIG=flow/config.mk openroad -exit -no_splash scripts/check_floorplan.tcl
+	FLOORPLAN_DEF=$< FLOW_CONFIG=$(FLOW_CONFIG) openroad -exit -no_splash scripts/check_floorplan.tcl
 
 check-vt: $(FLOW_RESULTS)/3_place.def
 	python3 scripts/check_vt_share.py $<
@@ -180,7 +181,7 @@ check-units:
 
 # The test command: every step runs, and the last line counts them
 CHECK_STEPS := signoff-design check-model check-units xcheck gating formal place equivalence early \
-  check-floorplan check-vt check-own-fails eco-design eco-gating
+  check-floorplan check-vt check-own-fails eco-design eco-gating t4-design check-t4-bench-fails
 
 check:
 	@passed=0; failed=0; \
@@ -202,18 +203,23 @@ include flow/integration.mk
 include flow/picture.mk
 include flow/hold.mk
 include flow/eco.mk
+include flow/derivative.mk
 
 # Whole sign-off on the routed layout, with the own checks that it leaves out
 # and the flow's timing against it, then the same for the ECO of release 1.3
-# on that layout. One sign-off runs at a time.
+# on that layout and for the four-tap derivative. One sign-off runs at a time.
 SIGNOFF_FLAGS ?=
-# The hand-off views are built first, for the sign-off's rebuilt check.
-signoff: gds check-clock-tree check-gating-timing check-scan check-floorplan check-vt xcheck gating
+signoff: level-signoff
+	$(MAKE) --no-print-directory eco-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
+	$(MAKE) --no-print-directory t4-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
+
+# One level: the hand-off views are built first, for the sign-off's rebuilt check.
+LEVEL_CHECKS ?= xcheck gating
+level-signoff: gds check-clock-tree check-gating-timing check-scan check-floorplan check-vt $(LEVEL_CHECKS)
 	$(MAKE) --no-print-directory handoff-views
 	python3 scripts/check_vt_share.py $(FLOW_RESULTS)/6_final.def
 	signoff run $(SIGNOFF) --out $(BUILD)/signoff/full -j 4 $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory check-correlation
-	$(MAKE) --no-print-directory eco-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
 
 eco-signoff: eco-gds eco-check-edits eco-check-clock-tree eco-check-gating-timing eco-check-scan eco-check-floorplan eco-check-vt \
   eco-xcheck eco-gating

@@ -17,6 +17,7 @@ from engine import (KIND_HISTORY, KIND_NEW, KIND_CONFIG, NEW_BEATS, HISTORY_BEAT
 from scenario import Scenario, Channel, Tones, Gain, Periodic
 
 TAIL_TAPS = 2
+TAP_COUNTS = (2, 4)
 MINIMUM_RESET = 16
 MARGIN = 300
 SYSTEM_SPACING = 2341
@@ -41,6 +42,7 @@ EVENT_WINDOW_MARK = 0x06
 EVENT_APPLY_MARK = 0x07
 EVENT_QUIET = 0x08
 EVENT_SCAN = 0x09
+EVENT_TAPS = 0x0A
 EVENT_END = 0xFF
 
 RELEASES = ("1.2", "1.3")
@@ -194,35 +196,59 @@ def workload_run(offset):
     return run
 
 
+# Channels of tail_moves at four taps, one window each. One update sees a
+# reflection near 543 only in part, because the 1,024-sample window holds 481
+# of its products, so the cluster at the top end gets two windows. The first
+# leaves a mixed set and the second picks 540 to 543.
+FOUR_TAP_MOVES = (
+    ((33, 0.15), (190, 0.2), (371, -0.25), (543, 0.35)),
+    ((540, 0.22), (541, -0.22), (542, 0.22), (543, 0.22)),
+    ((540, 0.22), (541, -0.22), (542, 0.22), (543, 0.22)),
+    ((33, 0.2), (34, -0.2), (35, 0.2), (36, 0.2)),
+)
+
+
 @case
 def tail_moves():
-    """Updates move tail slots 33 -> 543 and 543 -> 33 between back-to-back segments."""
+    """Updates move tail slots from one end of 33 to 543 to the other between back-to-back segments."""
+    if TAIL_TAPS == 2:
+        channels = (((33, 0.25), (543, 0.4)), ((33, 0.1), (543, 0.5)))
+    else:
+        channels = FOUR_TAP_MOVES
     run = new_run(step=0, interval=1)
-    channel = Channel(11, amplitude=40, echoes=((33, 0.25), (543, 0.4)))
+    channel = Channel(11, amplitude=40, echoes=channels[0])
     run.wait_until(run.init_done() + MARGIN)
-    first_window = run.segment(channel)
-
-    run.wait_until(run.set_done(first_window) - 1000)
-    before_first = run.segment(channel)
-    after_first = run.segment(channel)
-
-    channel.echoes = [(33, 0.1), (543, 0.5)]
-    run.wait_until(run.update_idle(first_window) + MARGIN)
-    second_window = run.segment(channel)
-
-    run.wait_until(run.set_done(second_window) - 1000)
-    before_second = run.segment(channel)
-    after_second = run.segment(channel)
+    windows = []
+    pairs = []
+    tails = []
+    for echoes in channels:
+        channel.echoes = list(echoes)
+        if windows:
+            run.wait_until(run.update_idle(windows[-1]) + MARGIN)
+        windows.append(run.segment(channel))
+        run.wait_until(run.set_done(windows[-1]) - 1000)
+        pairs.append((run.segment(channel), run.segment(channel)))
+        if TAIL_TAPS > 2:
+            tails.append(run.run().set_tail)
     run.segment(channel)
     engine = finish(run)
 
-    assert window_states(engine) == [(first_window, "updated"), (second_window, "updated")]
-    assert applied_set(engine, before_first) == 0 and applied_set(engine, after_first) == 1
-    assert applied_set(engine, before_second) == 1 and applied_set(engine, after_second) == 0
-    first_tail = engine.previous_set[1]
-    second_tail = engine.set_tail
-    assert first_tail[0][0] == 33 and first_tail[1][0] == 543, first_tail
-    assert second_tail[0][0] == 543 and second_tail[1][0] == 33, second_tail
+    assert window_states(engine) == [(window, "updated") for window in windows]
+    for number, (before, after) in enumerate(pairs):
+        assert applied_set(engine, before) == number % 2 and applied_set(engine, after) == (number + 1) % 2
+    if TAIL_TAPS == 2:
+        tails = [engine.previous_set[1], engine.set_tail]
+        assert tails[0][0][0] == 33 and tails[0][1][0] == 543, tails[0]
+        assert tails[1][0][0] == 543 and tails[1][1][0] == 33, tails[1]
+    else:
+        # every slot holds a reflection of its window, from both ends of the
+        # range, then all four move from the top end to the bottom end
+        delays = [sorted(delay for delay, _ in tail) for tail in tails]
+        assert delays[0] == [33, 190, 371, 543], tails[0]
+        assert delays[1] not in (delays[0], delays[2]), tails[1]
+        assert delays[2] == [540, 541, 542, 543], tails[2]
+        assert delays[3] == [33, 34, 35, 36], tails[3]
+        assert all(weight != 0 for tail in tails for _, weight in tail)
     return run
 
 
@@ -338,7 +364,10 @@ def tap_enables():
 
     run.wait_until(run.set_done(window) + MARGIN)
     starts = [run.segment(channel)]
-    for enables in (0b0101, 0b1010, 0b0000, 0b1111):
+    steps = (0b0101, 0b1010, 0b0000, 0b1111)
+    if TAIL_TAPS > 2:
+        steps = tuple(1 << slot for slot in range(TAIL_TAPS)) + steps
+    for enables in steps:
         run.config(REG_ENABLES, enables)
         starts.append(run.segment(channel))
     engine = finish(run)
@@ -346,6 +375,7 @@ def tap_enables():
     assert window_states(engine) == [(window, "updated")]
     assert all(applied_set(engine, start) == 1 for start in starts)
     assert all(weight != 0 for _, weight in engine.set_tail)
+    assert len({delay for delay, _ in engine.set_tail}) == TAIL_TAPS
     return run
 
 
@@ -548,8 +578,12 @@ def mixed_run(rng, actions, delays, length):
     cycles that margin_conflicts finds."""
     run = new_run(step=1, interval=2)
     run.segment_actions = {}
-    # three tail reflections for two tail slots, so one is never applied
-    channel = Channel(121, amplitude=40, echoes=((3, 0.2), (45, -0.25), (190, 0.12), (333, 0.3)))
+    # one tail reflection more than there are tail slots, so one is never applied
+    if TAIL_TAPS == 2:
+        echoes = ((3, 0.2), (45, -0.25), (190, 0.12), (333, 0.3))
+    else:
+        echoes = ((3, 0.15), (45, -0.2), (120, 0.15), (190, 0.08), (333, 0.25), (470, -0.15))
+    channel = Channel(121, amplitude=40, echoes=echoes)
     run.wait_until(run.init_done() + MARGIN)
     index = 0
     while index < len(actions) or run.cycle < length:
@@ -600,6 +634,9 @@ def draw_action(rng, reset):
 # small samples whose desired signal is 30 times larger) and freezes it.
 # Through that set a sample of magnitude 100 or more clips and one of 16 or
 # less never does, so each output pair clips exactly as its input is drawn.
+# At four taps the window's samples are five times larger and its desired
+# signal is only three times the input, because the four tail taps that the
+# small window picks from its noise would add up to more than that margin.
 
 CAPTURE_BEATS = 128
 QUIET_LEVEL = 16
@@ -663,9 +700,10 @@ def request_at(run, cycle):
 
 
 def adapt_gain(run, seed):
+    amplitude, gain = (4, 30) if TAIL_TAPS == 2 else (20, 3)
     run.config(REG_STEP, 0)
     run.wait_until(run.init_done() + MARGIN)
-    window = run.segment(Gain(seed, amplitude=4, gain=30), hole_at=CAPTURE_BEATS)
+    window = run.segment(Gain(seed, amplitude=amplitude, gain=gain), hole_at=CAPTURE_BEATS)
     run.config(REG_FREEZE, 1)
     run.wait_until(run.set_done(window) + MARGIN)
     return window
@@ -1258,6 +1296,9 @@ def write(name, run, out):
     events.append((0, EVENT_ERROR_OFFSET, run.error_offset))
     if run.quiet:
         events.append((0, EVENT_QUIET, 1))
+    # The two-tap vectors keep their bytes and carry no tap count.
+    if run.taps != 2:
+        events.append((0, EVENT_TAPS, run.taps))
     for code, cycle in run.marks.items():
         events.append((cycle, code, 0))
     events += [(cycle, EVENT_SCAN, level) for cycle, level in run.scan]
@@ -1279,8 +1320,8 @@ def write(name, run, out):
 
 
 def build(job):
-    global release
-    name, release, out = job
+    global release, TAIL_TAPS
+    name, release, TAIL_TAPS, out = job
     return write(name, CASES[name](), out)
 
 
@@ -1289,6 +1330,7 @@ def main():
     parser.add_argument("cases", nargs="*", help="cases to write (default: all of the release)")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--release", choices=RELEASES, default="1.2")
+    parser.add_argument("--taps", type=int, choices=TAP_COUNTS, default=TAIL_TAPS, help="tail taps of the design")
     parser.add_argument("--out", default=HERE, help="folder of the case folders (default: this script's)")
     arguments = parser.parse_args()
     available = [name for name in CASES
@@ -1300,7 +1342,7 @@ def main():
     later = [name for name in names if name not in available]
     if later:
         parser.error("not in release %s: %s" % (arguments.release, ", ".join(later)))
-    jobs = [(name, arguments.release, arguments.out) for name in names]
+    jobs = [(name, arguments.release, arguments.taps, arguments.out) for name in names]
     with multiprocessing.Pool(min(arguments.jobs, len(names))) as pool:
         for line in pool.imap(build, jobs):
             print(line)
