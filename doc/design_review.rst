@@ -325,3 +325,113 @@ and in three of its sentences.
      - The reason is now the tail's gate, which is closed for a packet at
        idle.
      - review only
+
+Four-tap derivative of release 1.4
+==================================
+
+The plan of the derivative (specification, section Release 1.4: the
+four-tap derivative) was read by a reader with no part in it, who had only
+the requirements, the specification and the interface page. It was read
+after the first placement, which measured the outline, and before the
+floorplan that the release carries. The reader worked the four-tap sum and
+its saturation, all taps at 33 and at 543 and at neighbouring delays, tap
+enables and the pick at a segment boundary, the rings across a boundary with
+history, twelve memory clock pins, IR drop at the delay lines' corner, reset
+and shift with spare flops, and the spare cells' reach. The sum, the rings,
+the enables, the pick and the reach held. The faults were in the outline,
+the spare cells and sentences carried over from the engine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The rule gives 476 rows and a die of 33,872 um^2, 132 um^2 over the
+       estimate's 33,740, so the die-area goal stays open and the level
+       cannot pass with nothing open. 475 rows (54.1%) would meet it.
+     - serious
+     - None. The engine's outline is the nearest size to 54%, and 476 rows
+       (53.9%) are nearer than 475 (54.1%). Taking 475 to meet the estimate
+       would change the rule, so the goal is listed in ``signoff/pending``
+       with both figures.
+     - ``make t4-check-floorplan``, the sign-off's goals
+   * - D2
+     - The plan did not say whether the spare flops go in before or after
+       the chains are stitched. After would leave 80 scan flops off the
+       chains, and the chain check and the equivalence of the routed netlist
+       have no rule for them.
+     - serious
+     - The spares go in after stitching (global placement's second pass).
+       The chain check counts a flop whose SE is tied as a spare, and the
+       plan says how equivalence sees them.
+     - ``make t4-check-floorplan`` (80 spare flops outside the chains), the
+       sign-off's equiv on the routed netlist
+   * - D3
+     - The clock section said a memory is clocked a gate delay after its
+       flops. Since the gating change each memory gate drives a BUFx12 to its
+       pin and the memory is clocked with its flops. Built as written, the
+       delay-line pins would land near 372 ps of insertion.
+     - minor
+     - Sentence corrected. The scripts are the engine's.
+     - ``make t4-check-clock-tree`` at SS and FF over the 12 memory pins
+   * - D4
+     - The floorplan said the write stream runs along the south band. The
+       engine crosses the centre column in one registered hop over the
+       memories, because the south band overflowed M6.
+     - minor
+     - Sentence corrected.
+     - routed overflow of the layout, sign-off ``slack``
+   * - D5
+     - The engine's floorplan section gave 7 mW per register file, the
+       derivative's 1.37 mW, and neither said what the IR analysis charges.
+     - minor
+     - The 7 mW is marked as before gating. The IR analysis and the sign-off
+       power charge the stated 1.5 mW.
+     - sign-off ``ir``, ``make t4-workload-power``
+   * - D6
+     - The delay-line section said the oldest pending read lies more than 448
+       samples below the new writes, which is the case that would fail. It
+       lies less than 448 below (about 270).
+     - minor
+     - Sentence corrected.
+     - ``tail_moves`` at two and four taps
+   * - D7
+     - Two cluster centres fall in the channels between the delay lines,
+       where rows are cut, and the move rule only moved centres on memories.
+     - minor
+     - A centre without a row under it moves too, to the tail's strip.
+     - ``make t4-check-spares`` (reach and the cluster list)
+   * - D8
+     - One tie cell per cluster drove 38 inputs on a dont_touch net that
+       repair cannot split.
+     - minor
+     - A tie cell for every six spares, at most 16 loads each.
+     - ``make t4-check-spares`` (tie loads), sign-off ``electrical``
+   * - D9
+     - The plan gave the update's timing only at two taps, while the bench
+       predicts the update packet from the last shadow write.
+     - minor
+     - The four-tap vectors carry the timing from the model at four taps,
+       and the adaptation time is measured (15,677 cycles).
+     - ``workload`` (``FIGURE adapt_cycles``), every run with an update
+   * - D10
+     - The cost table compared with the 1.2 synthesis, but the derivative
+       carries the 1.3 patch.
+     - minor
+     - Compared with the synthesis of the patched RTL: +3,919 cells and +554
+       registers.
+     - review only
+   * - D11
+     - The levels section named one sign-off configuration.
+     - minor
+     - It names the three.
+     - review only
+
+The reader also suggested a directed vector with x = -128 and a weight of
+-2048 on all four taps, the largest product of each sign. It is listed as
+not yet added.

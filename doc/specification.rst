@@ -266,8 +266,8 @@ complete block is its last read, last_read = base + 32 b + 31 - d after block
 b. At the next segment's first history beat the tap's base becomes
 ceil8(last_read + 577). The history of the next segment then starts above the
 last read, and the oldest read still pending (the previous segment's outputs
-drain for 135 cycles, about 270 samples) lies more than 448 samples below the
-start of the new writes. The live span stays below 912 of the 1,024 samples.
+drain for 135 cycles, about 270 samples) lies less than 448 samples below the
+start of the new writes, outside the 576 that the new history overwrites. The live span stays below 912 of the 1,024 samples.
 Because the rule depends on the delay being constant within a segment, a set
 applies only at block 0.
 
@@ -771,7 +771,7 @@ The static IR-drop limit is 2% a rail, with 1.5 mW for each 128 x 64 and
 
 The grid has rails on M1 and M2, straps on M5 (5.4 um pitch), M6 (5.4 um) and
 M7 (10.8 um), and M8 and M9 at 10.8 um, which gives 23 M9 supply pins a net.
-The register files draw about 7 mW each on the workload and sit in the
+The register files drew about 7 mW each on the workload before their clocks were gated (1.37 mW since release 1.2) and sit in the
 north-east corner, so they get M7 straps of their own at 2.7 um with a
 connection to M8. With them the static drop is 0.8% on each rail, against
 2.4% without (``runs/ir_drop.rst``).
@@ -938,9 +938,292 @@ non-zero, in place of a wake, and its case ``gating_clips`` closes every gate
 after clipped beats. The ECO layout and its figures against this plan are
 in ``runs/eco_clip_monitor.rst``.
 
+Release 1.4: the four-tap derivative
+====================================
+
+A chip whose links have longer reflections needs the tail the plan first
+had, four taps and four delay lines. Release 1.4 adds that engine as a
+derivative, ``req_engine_t4``, beside the two-tap engine, with the function
+of release 1.3. It is laid out from synthesis on an outline of its own and
+signed off as a level of its own (``signoff/req_engine_t4.toml``). Both
+engines can stand in one chip, so the derivative's top module, netlist and
+views carry its own name. Releases 1.2 and 1.3 are built as before, byte for
+byte.
+
+Design
+------
+
+``make`` builds the derivative's RTL in ``build/t4/src`` from committed
+files: a copy of ``rtl/`` with the 1.3 patch (``eco/rtl.patch``), the top
+renamed to ``req_engine_t4.v``, and ``t4/rtl.patch``, which renames the
+module and sets ``TAIL_TAPS`` to 4 as its default. Nothing else changes.
+The RTL was written for up to six taps, so the delay lines, the tap weights,
+the tap enables, the pick and the sum all follow the parameter. The ports,
+the clock, the modes, the 8 scan chains, the clock gates (one for each
+memory clock pin, the two new delay lines' included) and the status fields
+of 1.3 are those of the engine. The configuration's tap enables and the
+adaptation's tail slots are four wide, as the interface gives them for four
+taps. Latency stays 135 cycles, the segment time 2,117 and the adaptation
+time is bounded as before.
+
+The layout flow runs on the copy in ``build/t4`` with the engine's scripts.
+``t4/config.mk`` includes the engine's settings and changes only the names,
+the outline, the pin placement and the spare cells.
+
+Four-tap sum
+~~~~~~~~~~~~
+
+Each output lane adds the main path's value, one product per tap and the
+rounding half in two levels of three-input adds (``req_tail_sum``), then
+rounds and saturates from a flop. At two taps the first level adds the main
+value and both products in one group, and the second group holds only the
+rounding half. At four taps the second group adds the third and fourth
+products and the half, which is the same depth as the first group, and the
+second level still adds two partial sums. The cycles and the latency are
+therefore those of two taps. The sum is 26 bits wide in Q11. The main value
+moves up by 8 bits (at most 2^23 in magnitude) and four 8 x 12 products
+add at most 2^21, so no add can wrap and saturation sees the exact sum.
+
+The first placement at four taps in release 1.0 missed by 60 ps on the
+tail's one-cycle products (``runs/first_placement.rst``). Synthesis now times
+cells 5% late, and at the derivative's first placement the products no
+longer show among the worst paths. The worst was the tail's read pointer
+(-112 ps before any repair), loaded from the bin stage's segment tag across
+about 150 um, through the base-table mux and a ripple add. Repair after the
+clock tree closes it with the same margins as at two taps, so no RTL change
+is needed.
+
+Cost of two taps
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``req_engine`` with the 1.3 patch
+     - ``req_engine_t4``
+     - Two taps
+   * - synthesized cells
+     - 60,992
+     - 64,911
+     - +3,919
+   * - registers
+     - 15,689
+     - 16,243
+     - +554
+   * - cell and memory area (um^2, synthesis)
+     - 14,976
+     - 16,024
+     - +1,048, of which 562 for the two register files
+   * - macros
+     - 6
+     - 8
+     - +2 register files
+
+Each tap brings a register file, a delay-line read port with its pointer and
+window, a 12-bit weight with its shadow, two 8 x 12 multipliers and a third
+of an add group. On the 1.2 workload (``make workload-power``, memories at
+their typical views) each register file drew 1.37 mW and the tail unit 1.78
+mW with two taps, of which about 0.6 mW a tap, so we expect about 4 mW more
+on the workload and under 0.3 mW more at idle, where the delay lines' clocks
+stop. The sign-off's power and the static IR analysis count the stated 1.5
+mW for each register file instead, as they did for the engine.
+
+Outline
+-------
+
+The outline follows the engine's rule: a 2:1 rectangle, long side east-west,
+54% utilization of the placed design with the memories counted, and 1.08 um
+margins. The first placement ran in the outline of the four-tap estimate (a
+core of 4,750 sites by 475 rows) and filled it with 17,810 um^2 of cells,
+taps and memories (``make t4-check-floorplan``). At 54% that asks for a
+core of 32,981 um^2, 128.41 x 256.82 um at 2:1, or 475.6 rows. As for the
+engine, we take the nearest row count, 476 rows by 4,760 sites, a core of
+257.04 x 128.52 um (33,034 um^2, 53.9%) in a die of 259.20 x 130.68 um,
+33,872 um^2. That is 132 um^2 (0.4%) over the 33,740 um^2 of the estimate,
+so the die-area goal stays open (``signoff/pending``). 475 rows would give
+54.1% and a die of 33,732 um^2, but the rule as applied to the engine takes
+the nearest size, so we keep it. The spare cells below add 95 um^2, 0.3
+points.
+
+Floorplan
+---------
+
+The memories fix the columns as in the engine, and ``flow/macros.tcl``
+places them by query. The four delay lines stand in the north-east corner
+as two facing pairs, each pair's pins towards a 15 um channel, from the east
+edge in: line 3 (R0) at x = 249.8 um, line 2 (MY) at 226.4, line 1 (R0) at
+218.0 and line 0 (MY) at 194.7, all 33.6 um tall under the north edge. The
+adaptation memories stand back to back with them to the west, as in the
+engine: working memory B (R0) at 178.0, working memory A (MY) at 141.2 facing
+it across a 20 um channel, the response memory (R0) at 124.5 and the capture
+memory (MY) at 87.8 facing it across the other channel. The centre column
+therefore runs from x = 87.8 to 194.7 um and the east column, 63 um wide,
+holds the delay lines over the tail, which is twice the engine's 31.7 um.
+
+The pins follow the engine's rule on the new outline (``flow/pins.tcl``),
+since no top routes to this block yet: ``clk`` at x = 3 um on the south
+edge, ``rst_n`` and ``scan_en`` at 8 to 40 um, the scan pins in the order
+of the chains along the south edge, ``in_*`` on the west edge between 20
+and 80% of the height, ``out_*`` on the east edge between 25 and 60%, under
+the delay lines and beside the tail, and ``err_*`` on the north edge over
+the capture memory's channel.
+
+The unit regions are sized by ``flow/regions.tcl`` from each unit's cell
+area at the density of 0.62, as in the engine, and come out as follows
+(first placement).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells (um^2)
+     - Region (um^2)
+     - Boxes, x and y (um)
+   * - ``intake``
+     - 291
+     - 469
+     - 1.1-13.1, 81.5-120.7
+   * - ``fwd_fft``
+     - 1,988
+     - 3,204
+     - 13.1-86.8, 44.6-88.0
+   * - ``bin_stage``
+     - 2,703
+     - 4,364
+     - 19.1-105.5, 1.1-44.6 and 105.5-159.0, 1.1-12.4
+   * - ``inv_fft``
+     - 2,207
+     - 5,810
+     - 195.7-258.1, 1.1-68.6 and 159.0-195.7, 1.1-44.6
+   * - ``tail``
+     - 1,015
+     - 1,652
+     - 195.7-258.1, 68.6-95.0
+   * - ``adapt``
+     - 2,961
+     - 4,776
+     - 105.5-123.5 and 159.0-177.0, 44.6-129.6; 105.5-159.0, 12.4-44.6
+
+The tail's strip spans the whole east column under the delay lines, 26 um
+high, and the inverse transform takes the rest of that column at 38%, since
+the regions are laid out from the east edge and the column is wider than it
+needs. Its surplus lets the tree and repair buffers of the east end stand
+near their loads. The write stream of the delay lines crosses the centre
+column as in the engine, in one registered hop over the memories on M6: its
+first stage stands with the intake and its second in the tail's strip, from
+where it fans out into the two channels between the delay lines.
+
+Clock tree
+----------
+
+The tree is built as in the engine. Each memory clock pin has its own clock
+gate: the register files have a read and a write clock each, so the eight
+memories have 12 clock pins, against 8 in the engine. The gates come off the
+tree before it is built and are placed beside their pins, each with a BUFx12
+that drives its pin, and hang on the register tree one level above the
+nearest leaf, so that a memory is clocked with the flops beside it, as in
+the engine. The four delay lines' eight gates share the leaves of the
+north-east corner. ``make
+t4-check-clock-tree`` measures insertion and skew at SS and FF over every
+clock pin, the 12 memory pins and the spare flops included, against 350 ps
+and 80 ps.
+
+Power grid
+----------
+
+The grid is the engine's (``flow/pdn.tcl``). Every register file gets the M7
+straps at 2.7 um with a connection to M8 that the engine's two delay lines
+needed, so the north-east corner carries four of them in 64 um. The static
+analysis charges each register file 1.5 mW, 6 mW in that corner against 3
+in the engine, beside the working memory's 2.5 mW. The engine dropped 0.8%
+a rail with the same straps, so we expect about 1% at the corner, within the
+2% limit.
+
+Scan
+----
+
+The flops are scan flops stitched by location into 8 chains of 2,030 or
+2,031 flops (16,241), within one flop of each other. The spare flops are not
+on a chain.
+
+Spare cells
+-----------
+
+A functional change without spare cells rewrote base layers in 42 rows in
+release 1.3. The derivative carries spare cells, so that a later change of
+the same size can be made in metal alone. They are 40 clusters on a grid of
+8 columns by 5 rows over the core (32.1 um by 25.7 um apart), each with the
+same mix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``INVx2``
+     - 3
+     - inverters, and the select of a mux
+   * - ``BUFx4``
+     - 2
+     - repeaters
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - general logic
+   * - ``AOI21x1``, ``OAI21x1``
+     - 2, 1
+     - AND-OR and OR-AND
+   * - ``AO22x1``
+     - 2
+     - a 2:1 mux with an inverter for the select (the kit has no mux cell)
+   * - ``XOR2x1``
+     - 1
+     - parity, compare and add
+   * - ``SDFHx1``
+     - 2
+     - scan flops
+   * - ``TIELOx1``
+     - 3
+     - tie cells, one for every six spares
+
+That is 680 spare cells (0.94% of the routed cells) and 120 tie cells, 95
+um^2. ``flow/spare_cells.tcl`` adds them after global placement, once the
+scan chains are stitched and the unit regions released, so no spare flop
+joins a chain. A centre that falls on a memory or in a channel without rows
+(those between the delay lines) moves to the nearest free rows, a channel
+beside it or the band under it. Every input is tied low, a tie cell for
+every six spares so that no tie drives more than 16 pins, and every output
+is left open. The gates and the tie nets are dont_touch, so repair leaves
+them as they are.
+The flops are left free, because the tree builder stops on a dont_touch
+sink. Their clock is ``clk``, so the tree reaches them and a later change
+finds them clocked, and with D, SI and SE tied low they hold 0 after the
+first edge in functional and in shift mode, with QN at 1. They are not on a
+chain, and nothing reads them, so reset and shift are unchanged. The chain
+check counts a flop whose SE is tied as a spare, and the equivalence of the
+routed netlist with the RTL sees the spares as logic that drives nothing. A metal-only change
+reaches a cluster within 30 um (Manhattan) from any point of a row, which
+``make t4-check-spares`` measures on the layout together with the mix and
+the ties.
+
+Verification of the derivative
+------------------------------
+
+The derivative's testbench is the locked testbench with the 1.3 patch and
+``t4/tb.patch``, run on vectors that the model writes at four taps
+(``tests/cases/generate.py --taps 4``). Every run of the 1.3 bench runs at
+four taps, and the vectors add reflections in all four tail slots at
+delays over 33 to 543 with the ends, two reflections at neighbouring delays,
+each slot's tap enable alone and changing between segments, and picks that
+move among four taps. The sign-off runs the bench on the RTL and the
+netlists of the derivative, with its own mutant draw.
+
 Levels
 ======
 
-The design is flat: ``req_engine`` is the only level, with no hardened
-partition, so the sign-off configuration ``signoff/req_engine.toml`` is the
-only one and its levels check has nothing to judge.
+Each design is flat, with no hardened partition, so each levels check has
+nothing to judge. There are three sign-off configurations, one a level:
+``signoff/req_engine.toml`` for the engine of release 1.2,
+``signoff/req_engine_eco.toml`` for its ECO of release 1.3, and
+``signoff/req_engine_t4.toml`` for the four-tap derivative of release 1.4.
