@@ -1,0 +1,24 @@
+# Layout of the four-tap derivative req_engine_t4: the engine's settings on an outline of its own
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../flow/config.mk
+
+export DESIGN_NAME     = req_engine_t4
+export DESIGN_NICKNAME = req_engine_t4
+
+# Floorplan
+# The first placement, in the outline of the four-tap estimate, had 17,810
+# um2 of cells, taps and memories. At 54% that is a core of 32,981 um2, and
+# at 2:1 the nearest is 4,760 sites by 476 rows (257.04 x 128.52 um, 53.9%),
+# with the engine's 1.08 um margins.
+export DIE_AREA   = 0 0 259.20 130.68
+export CORE_AREA  = 1.08 1.08 258.12 129.60
+
+export PIN_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+
+# Spare cells
+# 8 x 5 clusters of 17 cells over the core, about 1% of the cell count
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spare_cells.tcl
+export SPARE_COLUMNS = 8
+export SPARE_ROWS    = 5
+export SPARE_HALO_X  = $(MACRO_ROWS_HALO_X)
+export SPARE_HALO_Y  = $(MACRO_ROWS_HALO_Y)
