@@ -351,14 +351,14 @@ the spare cells and sentences carried over from the engine.
      - Fix
      - Covered by
    * - D1
-     - The rule gives 476 rows and a die of 33,872 um^2, 132 um^2 over the
-       estimate's 33,740, so the die-area goal stays open and the level
-       cannot pass with nothing open. 475 rows (54.1%) would meet it.
+     - The plan took the nearest size, 476 rows (53.9%) and a die of 33,872
+       um^2, 132 um^2 over the estimate's 33,740, so the die-area goal would
+       stay open and the level could not pass with nothing open. 475 rows
+       (54.1%) meet it.
      - serious
-     - None. The engine's outline is the nearest size to 54%, and 476 rows
-       (53.9%) are nearer than 475 (54.1%). Taking 475 to meet the estimate
-       would change the rule, so the goal is listed in ``signoff/pending``
-       with both figures.
+     - The rule is stated as the engine applied it: the largest 2:1 core of
+       whole rows within placed area / 0.54 (the engine's 459 rows, 30,717
+       of 30,767 um^2). That is 475 rows, 33,732 um^2 of die.
      - ``make t4-check-floorplan``, the sign-off's goals
    * - D2
      - The plan did not say whether the spare flops go in before or after

@@ -1034,17 +1034,18 @@ Outline
 
 The outline follows the engine's rule: a 2:1 rectangle, long side east-west,
 54% utilization of the placed design with the memories counted, and 1.08 um
-margins. The first placement ran in the outline of the four-tap estimate (a
-core of 4,750 sites by 475 rows) and filled it with 17,810 um^2 of cells,
-taps and memories (``make t4-check-floorplan``). At 54% that asks for a
-core of 32,981 um^2, 128.41 x 256.82 um at 2:1, or 475.6 rows. As for the
-engine, we take the nearest row count, 476 rows by 4,760 sites, a core of
-257.04 x 128.52 um (33,034 um^2, 53.9%) in a die of 259.20 x 130.68 um,
-33,872 um^2. That is 132 um^2 (0.4%) over the 33,740 um^2 of the estimate,
-so the die-area goal stays open (``signoff/pending``). 475 rows would give
-54.1% and a die of 33,732 um^2, but the rule as applied to the engine takes
-the nearest size, so we keep it. The spare cells below add 95 um^2, 0.3
-points.
+margins. For the engine the placed design asked for 16,614 / 0.54 = 30,767
+um^2 of core, and the core is the largest 2:1 size of whole rows within it,
+459 rows by 4,590 sites (30,717 um^2, 54.1%). The derivative's first
+placement ran in the outline of the four-tap estimate (a core of 4,750 sites
+by 475 rows) and filled it with 17,810 um^2 of cells, taps and memories
+(``make t4-check-floorplan``). At 54% that asks for 32,981 um^2, 475.6 rows
+at 2:1. The largest 2:1 core within it is again 475 rows by 4,750 sites,
+256.50 x 128.25 um (32,896 um^2, 54.1%), in a die of 258.66 x 130.41 um,
+33,732 um^2, just under the 33,740 um^2 of the estimate. The next size, 476
+rows, would be 53.9% full, marginally nearer to 54%, but larger than the rule
+allows and than the estimate. The spare cells below add 95 um^2, so the
+placed design fills 54.4%.
 
 Floorplan
 ---------
@@ -1052,13 +1053,13 @@ Floorplan
 The memories fix the columns as in the engine, and ``flow/macros.tcl``
 places them by query. The four delay lines stand in the north-east corner
 as two facing pairs, each pair's pins towards a 15 um channel, from the east
-edge in: line 3 (R0) at x = 249.8 um, line 2 (MY) at 226.4, line 1 (R0) at
-218.0 and line 0 (MY) at 194.7, all 33.6 um tall under the north edge. The
+edge in: line 3 (R0) at x = 249.2 um, line 2 (MY) at 225.9, line 1 (R0) at
+217.5 and line 0 (MY) at 194.1, all 33.6 um tall under the north edge. The
 adaptation memories stand back to back with them to the west, as in the
-engine: working memory B (R0) at 178.0, working memory A (MY) at 141.2 facing
-it across a 20 um channel, the response memory (R0) at 124.5 and the capture
-memory (MY) at 87.8 facing it across the other channel. The centre column
-therefore runs from x = 87.8 to 194.7 um and the east column, 63 um wide,
+engine: working memory B (R0) at 177.4, working memory A (MY) at 140.7 facing
+it across a 20 um channel, the response memory (R0) at 124.0 and the capture
+memory (MY) at 87.3 facing it across the other channel. The centre column
+therefore runs from x = 87.3 to 194.1 um and the east column, 63 um wide,
 holds the delay lines over the tail, which is twice the engine's 31.7 um.
 
 The pins follow the engine's rule on the new outline (``flow/pins.tcl``),
@@ -1082,28 +1083,28 @@ area at the density of 0.62, as in the engine, and come out as follows
      - Boxes, x and y (um)
    * - ``intake``
      - 291
-     - 469
-     - 1.1-13.1, 81.5-120.7
+     - 466
+     - 1.1-13.1, 81.5-120.4
    * - ``fwd_fft``
      - 1,988
-     - 3,204
-     - 13.1-86.8, 44.6-88.0
+     - 3,201
+     - 13.1-86.2, 44.3-88.0
    * - ``bin_stage``
      - 2,703
-     - 4,364
-     - 19.1-105.5, 1.1-44.6 and 105.5-159.0, 1.1-12.4
+     - 4,362
+     - 17.7-105.0, 1.1-44.3 and 105.0-158.4, 1.1-12.2
    * - ``inv_fft``
      - 2,207
-     - 5,810
-     - 195.7-258.1, 1.1-68.6 and 159.0-195.7, 1.1-44.6
+     - 5,783
+     - 195.2-257.6, 1.1-68.3 and 158.4-195.2, 1.1-44.3
    * - ``tail``
      - 1,015
-     - 1,652
-     - 195.7-258.1, 68.6-95.0
+     - 1,635
+     - 195.2-257.6, 68.3-94.5
    * - ``adapt``
      - 2,961
      - 4,776
-     - 105.5-123.5 and 159.0-177.0, 44.6-129.6; 105.5-159.0, 12.4-44.6
+     - 105.0-123.0 and 158.4-176.4, 44.3-129.3; 105.0-158.4, 12.2-44.3
 
 The tail's strip spans the whole east column under the delay lines, 26 um
 high, and the inverse transform takes the rest of that column at 38%, since

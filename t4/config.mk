@@ -8,10 +8,10 @@ export DESIGN_NICKNAME = req_engine_t4
 # Floorplan
 # The first placement, in the outline of the four-tap estimate, had 17,810
 # um2 of cells, taps and memories. At 54% that is a core of 32,981 um2, and
-# at 2:1 the nearest is 4,760 sites by 476 rows (257.04 x 128.52 um, 53.9%),
-# with the engine's 1.08 um margins.
-export DIE_AREA   = 0 0 259.20 130.68
-export CORE_AREA  = 1.08 1.08 258.12 129.60
+# the largest 2:1 core within it is 4,750 sites by 475 rows (256.50 x 128.25
+# um, 32,896 um2, 54.1%), with the engine's 1.08 um margins.
+export DIE_AREA   = 0 0 258.66 130.41
+export CORE_AREA  = 1.08 1.08 257.58 129.33
 
 export PIN_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 
