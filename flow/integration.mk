@@ -30,6 +30,7 @@ $(IDLE_DIR)/idle.vcd:
 endif
 
 # Idle power at the typical corner
+POWER_MEMORIES ?= 6
 idle_libs = $(foreach vt,$(SYNTH_VTS),$(foreach group,INVBUF SIMPLE AO OA SEQ,\
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_TT_nldm_*.lib*))) $(MEMORY_LIBS)
 
@@ -38,7 +39,7 @@ $(IDLE_DIR)/power.log: $(IDLE_DIR)/idle.vcd scripts/activity_power.tcl scripts/p
 	  POWER_SCOPE=idle_power_tb/dut POWER_TOP=$(TOP) POWER_LIBS="$(idle_libs)" POWER_INSTANCES=$(IDLE_DIR)/instances.txt \
 	  POWER_TITLE="idle power" sta -exit -no_splash scripts/activity_power.tcl > $@.partial 2>&1; \
 	  status=$$?; grep -h "^idle power\|^FAIL" $@.partial; test $$status -eq 0
-	python3 scripts/power_units.py $(IDLE_DIR)/instances.txt --def $(ROUTED_RESULTS)/6_final.def --title "idle power" \
+	python3 scripts/power_units.py $(IDLE_DIR)/instances.txt --def $(ROUTED_RESULTS)/6_final.def --memories $(POWER_MEMORIES) --title "idle power" \
 	  > $(IDLE_DIR)/units.txt
 	cat $(IDLE_DIR)/units.txt
 	mv $@.partial $@
@@ -72,7 +73,7 @@ $(WORKLOAD_DIR)/power.log: $(WORKLOAD_DIR)/activity.saif scripts/activity_power.
 	  POWER_SCOPE=req_engine_tb/dut POWER_TOP=$(TOP) POWER_LIBS="$(idle_libs)" POWER_INSTANCES=$(WORKLOAD_DIR)/instances.txt \
 	  POWER_TITLE="workload power" sta -exit -no_splash scripts/activity_power.tcl > $@.partial 2>&1; \
 	  status=$$?; grep -h "^workload power\|^FAIL" $@.partial; test $$status -eq 0
-	python3 scripts/power_units.py $(WORKLOAD_DIR)/instances.txt --def $(ROUTED_RESULTS)/6_final.def --title "workload power" \
+	python3 scripts/power_units.py $(WORKLOAD_DIR)/instances.txt --def $(ROUTED_RESULTS)/6_final.def --memories $(POWER_MEMORIES) --title "workload power" \
 	  > $(WORKLOAD_DIR)/units.txt
 	cat $(WORKLOAD_DIR)/units.txt
 	mv $@.partial $@

@@ -64,12 +64,15 @@ def main():
     parser.add_argument("instances", help="report_power -instances output")
     parser.add_argument("--def", dest="def_path", required=True, help="routed DEF with the unit regions")
     parser.add_argument("--title", default="power")
+    parser.add_argument("--memories", type=int, default=6, help="memories the layout must have")
     args = parser.parse_args()
 
     regions, components = read_regions(args.def_path)
     memories = {}
     clock = 0.0
     units = {unit: 0.0 for unit in UNITS + ["other"]}
+    spares = 0.0
+    taps = {}
     rows = 0
     with open(args.instances) as handle:
         for line in handle:
@@ -85,7 +88,12 @@ def main():
             place = components.get(name)
             master = place[0] if place else ""
             plain = name.replace("\\", "")
-            if master.startswith("fake") or plain.endswith("u_macro"):
+            tap = re.match(r"u_tail\.line\[(\d+)\]\.", plain)
+            if tap:
+                taps[int(tap.group(1))] = taps.get(int(tap.group(1)), 0.0) + total
+            if plain.startswith("spare_"):
+                spares += total
+            elif master.startswith("fake") or plain.endswith("u_macro"):
                 memories[plain] = total
             elif plain.startswith("clkbuf") or master.startswith("ICG") or plain.endswith("u_icg"):
                 clock += total
@@ -93,10 +101,10 @@ def main():
                 units[unit_of(name, place, regions)] += total
     if rows < 1000:
         fail(f"only {rows} instances read from {args.instances}")
-    if len(memories) != 6:
-        fail(f"{len(memories)} memories found, not 6")
+    if len(memories) != args.memories:
+        fail(f"{len(memories)} memories found, not {args.memories}")
 
-    total = sum(memories.values()) + clock + sum(units.values())
+    total = sum(memories.values()) + clock + sum(units.values()) + spares
     print(f"{args.title}: {total * 1e3:.2f} mW over {rows} instances")
     for name in sorted(memories):
         print(f"  memory {name}: {memories[name] * 1e3:.2f} mW")
@@ -104,6 +112,12 @@ def main():
     print(f"  clock network (buffers and gates): {clock * 1e3:.2f} mW")
     for unit in UNITS + ["other"]:
         print(f"  unit {unit}: {units[unit] * 1e3:.2f} mW")
+    if spares:
+        print(f"  spare cells: {spares * 1e3:.3f} mW")
+    # A tap's own share is its delay line and the registers named for it; the
+    # tail's gates and sum are in the unit's figure.
+    for index in sorted(taps):
+        print(f"  tail tap {index} (delay line and registers): {taps[index] * 1e3:.2f} mW")
 
 
 if __name__ == "__main__":
