@@ -1065,7 +1065,8 @@ holds the delay lines over the tail, which is twice the engine's 31.7 um.
 The pins follow the engine's rule on the new outline (``flow/pins.tcl``),
 since no top routes to this block yet: ``clk`` at x = 3 um on the south
 edge, ``rst_n`` and ``scan_en`` at 8 to 40 um, the scan pins in the order
-of the chains along the south edge, ``in_*`` on the west edge between 20
+of the chains along the south edge, each under its chain's first or last
+flop once the chains are stitched (``SCAN_PINS_AT_CHAINS``), ``in_*`` on the west edge between 20
 and 80% of the height, ``out_*`` on the east edge between 25 and 60%, under
 the delay lines and beside the tail, and ``err_*`` on the north edge over
 the capture memory's channel.

@@ -9,7 +9,8 @@ set die_height [expr {[$die dy] / double($dbu)}]
 # Clock at the south-west corner, where the top's spine ends
 place_pin -pin_name clk -layer M5 -location {3.0 0.0} -force_to_die_boundary
 
-# Scan pins in the order of the chains, which are stitched by location west to east
+# Scan pins in the order of the chains, which are stitched by location west to
+# east. With SCAN_PINS_AT_CHAINS the stitching moves them under the chains' ends.
 set stripe [expr {$die_width / 8}]
 for {set chain 0} {$chain < 8} {incr chain} {
   place_pin -pin_name "scan_in\[$chain\]" -layer M5 -force_to_die_boundary \

@@ -86,6 +86,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   $out_buffer setLocation $x $y
   $out_buffer setPlacementStatus PLACED
 
+  # A block whose pins are not frozen moves each chain's scan pins under its
+  # first and last flop, so that no port net runs along the edge.
+  if {[info exists ::env(SCAN_PINS_AT_CHAINS)] && $::env(SCAN_PINS_AT_CHAINS)} {
+    foreach port [list $port_in $port_out] inst [list [lindex $order 0] [lindex $order end]] {
+      set x [expr {[lindex [$inst getLocation] 0] / double($dbu)}]
+      place_pin -pin_name [$port getName] -layer M5 -location [list $x 0.0] -force_to_die_boundary
+    }
+  }
+
   utl::info FLW 921 "Chain $chain: [llength $order] flops, [[lindex $order 0] getName] to [[lindex $order end] getName]"
 }
 global_connect

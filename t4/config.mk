@@ -15,6 +15,9 @@ export CORE_AREA  = 1.08 1.08 257.58 129.33
 
 export PIN_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 
+# Scan pins under the ends of their chains, once the chains are stitched
+export SCAN_PINS_AT_CHAINS = 1
+
 # Spare cells
 # 8 x 5 clusters of 17 cells over the core, about 1% of the cell count
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spare_cells.tcl
