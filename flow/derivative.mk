@@ -58,7 +58,8 @@ T4_MAKE = $(MAKE) --no-print-directory DERIVATIVE=t4 BUILD=$(T4) TOP=$(T4_TOP) T
   FLOW_CONFIG=t4/config.mk SIGNOFF=$(T4_SIGNOFF) DERIVATIVE_FLOORPLAN_INPUTS="t4/config.mk flow/pins.tcl" \
   DERIVATIVE_PLACE_INPUTS="t4/config.mk flow/spare_cells.tcl" \
   SCAN_BENCH=$(T4_SRC)/tests/scan/scan_shift_tb.sv IDLE_BENCH=$(T4_SRC)/tests/power/idle_power_tb.sv \
-  WORKLOAD_BENCH=$(T4_SRC)/tb/req_engine_tb.sv WORKLOAD_PLUSARGS=+cases=$(T4_CASES) VIEWS_DIR=views/t4 POWER_MEMORIES=8
+  WORKLOAD_BENCH=$(T4_SRC)/tb/req_engine_tb.sv WORKLOAD_PLUSARGS=+cases=$(T4_CASES) VIEWS_DIR=views/t4 POWER_MEMORIES=8 \
+  PICTURE_OUT=doc/images/routed_t4.png PICTURE_FLAGS=--mark-spares PIN_TABLE=doc/pin_table_t4.rst
 
 # Any target of the engine on the derivative, for example t4-place or t4-gds
 t4-%: $(T4_SRC)/ready FORCE

@@ -4,10 +4,12 @@
 .PHONY: pin-table idle-power workload-power gated-sinks
 
 # Pin table
-doc/pin_table.rst: $(HANDOFF)/$(TOP).lef scripts/pin_table.py rtl/req_engine.v
+PIN_TABLE ?= doc/pin_table.rst
+
+$(PIN_TABLE): $(HANDOFF)/$(TOP).lef scripts/pin_table.py rtl/req_engine.v
 	python3 scripts/pin_table.py $< --cell $(TOP) --verilog rtl/req_engine.v --output $@
 
-pin-table: doc/pin_table.rst
+pin-table: $(PIN_TABLE)
 
 # Idle activity of the final netlist
 # The bench runs one segment and then offers nothing. Its window of cell pin

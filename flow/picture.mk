@@ -7,10 +7,13 @@ PICTURE_COMMIT ?= $(shell git rev-parse --short HEAD)
 PICTURE_LEFS = $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach memory,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(memory).lef)
 
+PICTURE_OUT ?= doc/images/routed.png
+PICTURE_FLAGS ?=
+
 picture:
 	@test -f $(FLOW_RESULTS)/6_final.def || { echo "$(FLOW_RESULTS)/6_final.def is missing: make gds first"; exit 1; }
 	python3 scripts/layout_picture.py --def $(FLOW_RESULTS)/6_final.def $(addprefix --lef ,$(PICTURE_LEFS)) \
-	  --commit $(PICTURE_COMMIT) --stage routed --out doc/images/routed.png
+	  --commit $(PICTURE_COMMIT) --stage routed $(PICTURE_FLAGS) --out $(PICTURE_OUT)
 
 # Wire length and the longest nets between units, on the routed DEF or any
 # other given as UNIT_NETS_DEF

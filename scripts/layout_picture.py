@@ -25,6 +25,7 @@ INK = 0x202020
 MACRO_FRAME = 0x404040
 ADDED = 0xE8000B
 ADDED_MARGIN = 1.0
+SPARE = 0x000000
 
 PICTURE_WIDTH = 1200
 TEXT = 2.8
@@ -302,7 +303,7 @@ def component_names(def_path):
     return names
 
 
-def draw(def_path, lef_paths, png_path, commit, stage, start_path=None):
+def draw(def_path, lef_paths, png_path, commit, stage, start_path=None, mark_spares=False):
     sizes = read_sizes(lef_paths)
     design, die, cells, ports, nets = read_layout(def_path, sizes)
     units = spread_units(cells, nets)
@@ -315,6 +316,7 @@ def draw(def_path, lef_paths, png_path, commit, stage, start_path=None):
     macro_layers = {name: picture.layer(colour_mix(colour, 0.45), MACRO_FRAME, 2) for name, colour in UNITS}
     tag = picture.layer(0xFFFFFF, MACRO_FRAME, 1)
     added_layer = picture.layer(ADDED)
+    spare_layer = picture.layer(SPARE)
     ink = picture.layer(INK)
 
     # Die and cells
@@ -337,6 +339,11 @@ def draw(def_path, lef_paths, png_path, commit, stage, start_path=None):
         if start is not None and name not in start and not name.startswith("FILLER_"):
             picture.box(added_layer, box.enlarged(ADDED_MARGIN, ADDED_MARGIN))
             counts["added"] += 1
+        if mark_spares and name.startswith("spare_"):
+            picture.box(spare_layer, box.enlarged(ADDED_MARGIN, ADDED_MARGIN))
+            counts["spare"] += 1
+    if mark_spares and not counts["spare"]:
+        raise Failure(f"{def_path} has no spare cells")
 
     # Unit names where each unit is densest
     for unit, centres in spots.items():
@@ -391,6 +398,8 @@ def draw(def_path, lef_paths, png_path, commit, stage, start_path=None):
     legend.append(("no unit: clock tree, repair and hold buffers, taps, fill", neutral))
     if start is not None:
         legend.append((f"added by the ECO ({counts['added']} cells)", added_layer))
+    if mark_spares:
+        legend.append((f"spare cells and their ties ({counts['spare']} cells)", spare_layer))
     for label, layer in legend:
         picture.box(layer, db.DBox(x, y - 0.3, x + TEXT, y + TEXT - 0.3))
         x += TEXT + 1.0
@@ -409,6 +418,7 @@ def main():
     parser.add_argument("--stage", default="routed")
     parser.add_argument("--out", required=True)
     parser.add_argument("--mark-added", dest="start_path", help="start DEF of an ECO: cells it lacks are marked")
+    parser.add_argument("--mark-spares", action="store_true", help="mark the spare cells (spare_*)")
     arguments = parser.parse_args()
 
     try:
@@ -416,7 +426,7 @@ def main():
             if not os.path.isfile(path):
                 raise Failure(f"{path} is missing")
         counts, macros = draw(arguments.def_path, arguments.lef, arguments.out, arguments.commit, arguments.stage,
-                              arguments.start_path)
+                              arguments.start_path, arguments.mark_spares)
     except Failure as failure:
         print(f"picture: {failure}", file=sys.stderr)
         return 1
@@ -426,6 +436,8 @@ def main():
     print(f"{'no unit':12} {counts['none']:7} cells")
     if arguments.start_path:
         print(f"{'added':12} {counts['added']:7} cells")
+    if arguments.mark_spares:
+        print(f"{'spare':12} {counts['spare']:7} cells")
     if counts["unassigned"]:
         print(f"{'unassigned':12} {counts['unassigned']:7} cells (no named neighbour)")
     for name, box, unit in macros:
