@@ -181,7 +181,7 @@ check-units:
 
 # The test command: every step runs, and the last line counts them
 CHECK_STEPS := signoff-design check-model check-units xcheck gating formal place equivalence early \
-  check-floorplan check-vt check-own-fails eco-design eco-gating t4-design check-t4-bench-fails
+  check-floorplan check-vt check-own-fails eco-design eco-gating t4-design check-t4-bench-fails t4-formal
 
 check:
 	@passed=0; failed=0; \

@@ -1,7 +1,7 @@
 # Benches of the four-tap derivative on its patched copy, and the bench's
 # failure on a copy whose fourth tap adds nothing
 
-.PHONY: t4-gating t4-xcheck check-t4-bench-fails
+.PHONY: t4-gating t4-xcheck check-t4-bench-fails t4-formal
 
 T4_TAPS := $(shell sed -n 's/^+ *parameter TAIL_TAPS *= *\([0-9]*\).*/\1/p' t4/rtl.patch)
 
@@ -31,3 +31,10 @@ check-t4-bench-fails: $(T4_SRC)/ready $(T4_CASES)/ready
 	grep -m 1 -Fx "BENCH FAIL cycle 15581: out_data 1606, expected 1506 (segment 15374, samples 0 and 1)" \
 	  $(T4_BAD)/tap_enables.log
 	@echo "the four-tap bench fails on the copy without the fourth tap"
+
+# Proofs of the surviving mutants that depend on the number of taps, with
+# the adaptation unit built at four; the others are the engine's proofs of
+# the same modules.
+t4-formal: $(T4_SRC)/ready
+	$(MAKE) --no-print-directory -f tests/formal/formal.mk BUILD=$(BUILD) FORMAL_DIR=$(T4)/formal \
+	  FORMAL_RTL=$(T4_SRC)/rtl FORMAL_TAPS=4 FORMAL_PROOFS="adapt_bins adapt_response adapt_load" formal

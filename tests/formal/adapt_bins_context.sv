@@ -1,5 +1,7 @@
 // The bins step is held inactive through a reset, from its second cycle on
-module adapt_bins_active (
+module adapt_bins_active #(
+  parameter TAPS = 2
+) (
   input wire        clk,
   input wire        rst,
   input wire        test_enable,
@@ -13,13 +15,13 @@ module adapt_bins_active (
   input wire [3:0]  cfg_step,
   input wire [11:0] cfg_interval,
   input wire        cfg_freeze,
-  input wire [1:0]  cfg_enables,
+  input wire [TAPS-1:0] cfg_enables,
   input wire [11:0] cfg_offset,
   input wire        bin_active_set,
   input wire        tail_active_set
 );
 
-  req_adapt #(.TAIL_TAPS(2)) adapt (
+  req_adapt #(.TAIL_TAPS(TAPS)) adapt (
     .clk               (clk),
     .rst               (rst),
     .rst_early         (rst),

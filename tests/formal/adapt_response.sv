@@ -1,6 +1,8 @@
 // Response memory with its enable held high: every access that the enable
 // leaves out is overwritten or unused
-module adapt_response_check (
+module adapt_response_check #(
+  parameter TAPS = 2
+) (
   input wire        clk,
   input wire        rst,
   input wire        seg_start,
@@ -13,7 +15,7 @@ module adapt_response_check (
   input wire [3:0]  cfg_step,
   input wire [11:0] cfg_interval,
   input wire        cfg_freeze,
-  input wire [1:0]  cfg_enables,
+  input wire [TAPS-1:0] cfg_enables,
   input wire [11:0] cfg_offset,
   input wire        bin_active_set,
   input wire        tail_active_set
@@ -31,7 +33,7 @@ module adapt_response_check (
   reg [3:0]  cfg_step_q;
   reg [11:0] cfg_interval_q;
   reg        cfg_freeze_q;
-  reg [1:0]  cfg_enables_q;
+  reg [TAPS-1:0] cfg_enables_q;
   reg [11:0] cfg_offset_q;
   reg        bin_active_set_q;
   reg        tail_active_set_q;
@@ -55,7 +57,7 @@ module adapt_response_check (
   end
 
   // scan_en is low outside shift mode
-  req_adapt #(.TAIL_TAPS(2)) adapt (
+  req_adapt #(.TAIL_TAPS(TAPS)) adapt (
     .clk               (clk),
     .rst               (rst_q),
     .rst_early         (rst),

@@ -4,6 +4,12 @@ FORMAL_MK      := $(lastword $(MAKEFILE_LIST))
 BUILD          ?= build
 FORMAL_DIR     ?= $(BUILD)/formal
 FORMAL_THREADS ?= 4
+FORMAL_RTL     ?= rtl
+# The adaptation unit's proofs build it at FORMAL_TAPS tail taps when given.
+FORMAL_TAPS    ?=
+FORMAL_TAP_TOPS := adapt_response_check adapt_load_check adapt_bins_active
+formal_blank :=
+formal_tops := $(subst $(formal_blank) ,|,$(FORMAL_TAP_TOPS))
 FORMAL_PROOFS  := fft_round bin_multiply adapt_fft adapt_bins adapt_response adapt_load
 
 # Patches that make the mutant modules, and the tasks that must pass
@@ -31,8 +37,10 @@ formal:
 # through a link, and build/ may be one.
 $(addprefix formal-,$(FORMAL_PROOFS)): formal-%:
 	@rm -rf $(FORMAL_DIR)/$* && mkdir -p $(FORMAL_DIR)/$*
-	@cp rtl/*.v models/*.v tests/xcheck/icg_model.v tests/formal/*.sv tests/formal/clock.v \
+	@cp $(FORMAL_RTL)/*.v models/*.v tests/xcheck/icg_model.v tests/formal/*.sv tests/formal/clock.v \
 	  tests/formal/$*.sby $(FORMAL_DIR)/$*/
+	@if [ -n "$(FORMAL_TAPS)" ]; then \
+	  sed -i -E 's/(--top ($(formal_tops)))\b/\1 -G TAPS=$(FORMAL_TAPS)/' $(FORMAL_DIR)/$*/$*.sby; fi
 	@for patch in $($*_PATCHES); do \
 	  source=$$(sed -n 's/^--- \([^[:space:]]*\).*/\1/p' $$patch | head -1); \
 	  target=$$(sed -n 's/^+++ \([^[:space:]]*\).*/\1/p' $$patch | head -1); \
