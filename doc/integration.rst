@@ -12,8 +12,9 @@ and the top sees the block through its LEF abstract and its SS and FF
 Liberty views. Port functions are in :doc:`interface`.
 
 The measured figures on this page come from the routed layout of release
-1.2, built by the record run of 7f984ea and again by the release commit, and
-from the ECO layout of release 1.3 where a section says so: its
+1.2, built by the record run of 7f984ea and again by the release commit,
+from the ECO layout of release 1.3 and from the four-tap layout of release
+1.4 where a section says so: its
 hand-off views, the flow's own logs, the sign-off's checks of the same
 layout, ``make idle-power`` and ``make workload-power``. Each section says which. The port
 budgets are the constraints', and the latency and the configuration are the
@@ -40,6 +41,80 @@ the 69 added cells less the 10 removed. Two scan chains grow, chain 3 by 8
 flops and chain 6 by 4 (section Scan), so a top that shifts patterns through
 the engine needs the 1.3 lengths. Power at idle and on the workload is 1.2's
 within 0.02 mW (section Power).
+
+Release 1.4: the four-tap engine
+================================
+
+Release 1.4 adds a second engine, ``req_engine_t4``, with four tail taps and
+eight memories, for links with longer reflections. Functionally it is the
+engine of release 1.3 with taps 2 and 3 in use: the configuration's tap
+enables and the tail slots of the status packets are four wide, as
+:doc:`interface` gives them for four taps, and the ports, port budgets,
+clock, modes, latency (135 cycles), segment time and status fields are
+those of 1.3. Its cell, netlist and views carry its own name, so one chip
+can place both engines. Its views are in ``views/t4/`` (``make t4-views``,
+built from ``build/t4/handoff/`` by ``make t4-handoff``).
+
+Its layout is its own, so a top cannot swap it for the two-tap engine in
+place:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``req_engine`` (1.3)
+     - ``req_engine_t4``
+   * - outline
+     - 250.02 x 126.09 um
+     - 258.66 x 130.41 um
+   * - pins
+     - frozen at release 1.0 (:doc:`pin_table`)
+     - the same sides and order, at their own positions
+       (:doc:`pin_table_t4`); scan pins under their chains' ends
+   * - supply pins
+     - 23 M9 straps a net
+     - 24 M9 straps a net, the same grid
+   * - memories
+     - 6 (two register files)
+     - 8 (four register files, in the north-east corner)
+   * - scan chains
+     - 8, of 1,959 to 1,967 flops
+     - 8, of 2,030 flops (chain 7 2,031), chains 0 to 6 as shifted in and
+       chain 7 inverted; 80 spare flops on no chain
+   * - clock insertion at SS and FF (sign-off, mean at the registers)
+     - 241 and 155 ps
+     - 258 and 162 ps
+   * - workload power (sign-off, with the stated memory power)
+     - 65.76 mW
+     - 73.67 mW
+   * - static drop, worst rail
+     - 0.66%
+     - 0.77% (5.38 mV)
+
+The pins keep the engine's sides and order: ``clk`` at x = 3 um on the south
+edge, ``rst_n`` and ``scan_en`` near it, the scan pins along the south edge
+in chain order, ``in_*`` on the west edge, ``out_*`` on the east edge under
+the delay lines and ``err_*`` on the north edge over the capture memory's
+channel. The table in :doc:`pin_table_t4` gives every position. The grid,
+its layers and the Pad-layer connection are as described below for the
+engine, with 24 M9 straps a net across the wider outline.
+
+The port budgets and the way they count from the mean clock arrival are the
+engine's (section Port budgets). The port timing of the derivative's views
+against its flat timing is in ``views/t4/port_timing.rst``, with every arc
+within 2 ps. The Liberty views are timed from the derivative's own tree, so
+a top balances its spine to them as for the engine.
+
+The derivative carries 40 clusters of spare cells for later metal-only
+changes, each of 3 inverters, 2 buffers, 2 NAND2, 2 NOR2, 2 AOI21, 1 OAI21,
+2 AO22, 1 XOR2 and 2 scan flops, with their inputs on the cluster's tie
+cells and their outputs open (specification, section Spare cells). They
+are named ``spare_<column>_<row>_<kind>_<index>``, the tie nets
+``spare_<column>_<row>_low_<index>``. The spare flops are clocked from
+``clk``, hold 0 and are on no chain, so a top's scan patterns and reset see
+the chain lengths above and nothing else. The spares draw 0.10 mW at idle,
+almost all of it the spare flops' clock, and their leakage is under 1 uW at
+TT.
 
 Outline and pins
 ================

@@ -59,7 +59,8 @@ T4_MAKE = $(MAKE) --no-print-directory DERIVATIVE=t4 BUILD=$(T4) TOP=$(T4_TOP) T
   DERIVATIVE_PLACE_INPUTS="t4/config.mk flow/spare_cells.tcl" \
   SCAN_BENCH=$(T4_SRC)/tests/scan/scan_shift_tb.sv IDLE_BENCH=$(T4_SRC)/tests/power/idle_power_tb.sv \
   WORKLOAD_BENCH=$(T4_SRC)/tb/req_engine_tb.sv WORKLOAD_PLUSARGS=+cases=$(T4_CASES) VIEWS_DIR=views/t4 POWER_MEMORIES=8 \
-  PICTURE_OUT=doc/images/routed_t4.png PICTURE_FLAGS=--mark-spares PIN_TABLE=doc/pin_table_t4.rst
+  PICTURE_OUT=doc/images/routed_t4.png PICTURE_FLAGS=--mark-spares PIN_TABLE=doc/pin_table_t4.rst \
+  PIN_TABLE_VERILOG=$(T4_SRC)/rtl/$(T4_TOP).v WORST_PATHS_EXCERPT=runs/excerpts/worst_paths_t4.rst
 
 # Any target of the engine on the derivative, for example t4-place or t4-gds
 t4-%: $(T4_SRC)/ready FORCE
@@ -70,7 +71,7 @@ t4-design: $(T4_SRC)/ready $(T4_CASES)/ready
 	signoff run $(T4_SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/t4_design
 
 # Whole sign-off of the derivative's layout, with the own checks
-t4-signoff: $(T4_SRC)/ready $(T4_CASES)/ready t4-xcheck t4-gating
+t4-signoff: $(T4_SRC)/ready $(T4_CASES)/ready t4-xcheck t4-gating t4-formal
 	$(T4_MAKE) level-signoff LEVEL_CHECKS="check-spares check-spares-fails" SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
 
 include tests/t4.mk

@@ -5,9 +5,10 @@
 
 # Pin table
 PIN_TABLE ?= doc/pin_table.rst
+PIN_TABLE_VERILOG ?= rtl/req_engine.v
 
-$(PIN_TABLE): $(HANDOFF)/$(TOP).lef scripts/pin_table.py rtl/req_engine.v
-	python3 scripts/pin_table.py $< --cell $(TOP) --verilog rtl/req_engine.v --output $@
+$(PIN_TABLE): $(HANDOFF)/$(TOP).lef scripts/pin_table.py $(PIN_TABLE_VERILOG)
+	python3 scripts/pin_table.py $< --cell $(TOP) --verilog $(PIN_TABLE_VERILOG) --output $@
 
 pin-table: $(PIN_TABLE)
 

@@ -52,6 +52,7 @@ congestion-pictures:
 # layout with the parasitics of the sign-off run.
 SIGNOFF_RUN ?= $(BUILD)/signoff/full
 WORST_DIR := $(BUILD)/worst_paths
+WORST_PATHS_EXCERPT ?= runs/excerpts/worst_paths.rst
 
 worst-paths: $(FLOW_RESULTS)/6_final.def
 	rm -rf $(WORST_DIR) && mkdir -p $(WORST_DIR)/timing/func/SS $(WORST_DIR)/timing/func/FF
@@ -61,7 +62,7 @@ worst-paths: $(FLOW_RESULTS)/6_final.def
 	PATHS_LIBS="$(call correlation_libs,FF)" PATHS_ODB=$(FLOW_RESULTS)/6_final.odb PATHS_SPEF=$(SIGNOFF_RUN)/parasitics/FF.spef \
 	  PATHS_SDC=$(FUNC_SDC) PATHS_DELAY=min PATHS_REPORT=$(WORST_DIR)/timing/func/FF/hold.rpt \
 	  $(LAYOUT) -exit -no_splash -threads 4 scripts/worst_paths.tcl > $(WORST_DIR)/FF.log 2>&1 || (tail -5 $(WORST_DIR)/FF.log; exit 1)
-	python3 scripts/worst_paths.py $(WORST_DIR) --out runs/excerpts/worst_paths.rst
+	python3 scripts/worst_paths.py $(WORST_DIR) --out $(WORST_PATHS_EXCERPT)
 
 # The ECO layout of release 1.3, with the cells that the ECO added marked
 ECO_PICTURE_DEF := $(FLOW_WORK)/results/asap7/$(TOP)/eco/6_final.def
