@@ -105,6 +105,63 @@ against its flat timing is in ``views/t4/port_timing.rst``, with every arc
 within 2 ps. The Liberty views are timed from the derivative's own tree, so
 a top balances its spine to them as for the engine.
 
+Its power, from ``make t4-idle-power`` and ``make t4-workload-power`` on the
+routed netlist at TT (the memories at their typical views, without the
+stated memory power that the sign-off adds), by the same breakdown as the
+engine's below:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power (mW)
+     - Idle, 1.2
+     - Idle, 1.4 four taps
+     - Workload, 1.2
+     - Workload, 1.4 four taps
+   * - each register file (delay line)
+     - 0.13
+     - 0.13
+     - 1.37
+     - 1.37
+   * - other memories, together
+     - 0.52
+     - 0.52
+     - 8.05
+     - 8.05
+   * - clock buffers and gates
+     - 0.85
+     - 1.13
+     - 6.71
+     - 7.36
+   * - ``tail``
+     - 0.18
+     - 0.25
+     - 1.78
+     - 2.75
+   * - each tap's delay line and its registers
+     - not listed
+     - 0.16
+     - not listed
+     - 1.69
+   * - spare cells
+     - none
+     - 0.10
+     - none
+     - 0.10
+   * - total
+     - 2.84
+     - 3.57
+     - 53.61
+     - 58.53
+
+The other units draw what they drew in the engine within 0.25 mW (the
+adaptation unit most, 7.40 against 7.16 mW). The two
+taps add 4.9 mW on the workload, as the plan expected (about 4 mW from two
+register files and the tail), and 0.73 mW at idle, of which 0.26 mW is the
+two register files' leakage, 0.28 mW the clock of four more memory gates and
+of the spare flops, and 0.10 mW the spare flops themselves. The sign-off's
+workload power with the stated memory power is 73.67 mW.
+
 The derivative carries 40 clusters of spare cells for later metal-only
 changes, each of 3 inverters, 2 buffers, 2 NAND2, 2 NOR2, 2 AOI21, 1 OAI21,
 2 AO22, 1 XOR2 and 2 scan flops, with their inputs on the cluster's tie

@@ -367,3 +367,55 @@ adjusted capacity, which detailed routing resolved with no violation.
      - 55.1%
      - 8.3%
      - ``release_1_3.rst`` (f2a73a3)
+   * - t4_first
+     - 4 (``req_engine_t4``)
+     - detailed placement, in the estimate's outline
+     - 69,950
+     - 32,896
+     - -111.7
+     - -0.41
+     - not measured
+     - not routed
+     - not routed
+     - 54.1%
+     - not measured
+     - ``derivative_t4.rst``
+   * - t4_first_route
+     - 4
+     - global route (flow only)
+     - not measured
+     - 32,896
+     - +35.8 (flow)
+     - 0.00
+     - +6.3 at FF (flow)
+     - 0
+     - not routed
+     - not measured
+     - not measured
+     - ``derivative_t4.rst``
+   * - t4_476
+     - 4
+     - GDS, own checks (outline of 476 rows)
+     - 72,368
+     - 33,035
+     - +41.8 (flow)
+     - 0.00
+     - +6.5 at FF (flow)
+     - 0
+     - 0 (router)
+     - 54.2% placed
+     - 5.9%
+     - ``derivative_t4.rst``
+   * - t4_scan_pins
+     - 4
+     - GDS, own checks, views, whole sign-off (FAIL: rebuilt, record)
+     - 72,579
+     - 32,896
+     - +41.9
+     - 0.00
+     - +6.1 at FF
+     - 0
+     - 0
+     - 55.4%
+     - 6.4%
+     - ``derivative_t4.rst`` (layout of d33bc1a)
