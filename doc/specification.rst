@@ -1219,7 +1219,9 @@ four taps, and the vectors add reflections in all four tail slots at
 delays over 33 to 543 with the ends, two reflections at neighbouring delays,
 each slot's tap enable alone and changing between segments, and picks that
 move among four taps. The sign-off runs the bench on the RTL and the
-netlists of the derivative, with its own mutant draw.
+netlists of the derivative, with its own mutant draw. Its six survivors are
+the engine's six statements, and the three proofs among theirs that build
+the adaptation unit run again at four taps (``make t4-formal``).
 
 Levels
 ======

@@ -115,6 +115,14 @@ database unit, so no point was ever seen twice, and the hook ran for over
 three minutes before it was stopped. With whole steps and the row lookup by
 row index it takes a second.
 
+The 680 spare cells and 120 tie cells take 95.1 um^2 (0.8% of the cell
+area). At idle they draw 0.10 mW, nearly all of it the clock pins of the 80
+spare flops, and their leakage is 0.9 uW at TT (``make t4-idle-power``).
+``make t4-check-spares`` lists the 40 clusters, and on the layout with
+cluster ``spare_3_2`` taken out it fails::
+
+  FAIL spare cells: cluster spare_3_2 missing
+
 Views
 =====
 
