@@ -1140,7 +1140,10 @@ needed, so the north-east corner carries four of them in 64 um. The static
 analysis charges each register file 1.5 mW, 6 mW in that corner against 3
 in the engine, beside the working memory's 2.5 mW. The engine dropped 0.8%
 a rail with the same straps, so we expect about 1% at the corner, within the
-2% limit.
+2% limit. The sign-off's static analysis of the layout gives 0.77% (5.38 mV)
+on ``VDD`` and 0.70% on ``VSS``, worst at a clock buffer at the mouth of the
+capture memory's channel (x = 105.6 um, y = 46.2 um) and not at the delay
+lines, which their own M7 straps feed.
 
 Scan
 ----
