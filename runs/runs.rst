@@ -404,7 +404,7 @@ adjusted capacity, which detailed routing resolved with no violation.
      - 0
      - 0 (router)
      - 54.2% placed
-     - 5.9%
+     - 5.9% placed
      - ``derivative_t4.rst``
    * - t4_scan_pins
      - 4
@@ -417,5 +417,19 @@ adjusted capacity, which detailed routing resolved with no violation.
      - 0
      - 0
      - 55.4%
-     - 6.4%
+     - 9.2%
      - ``derivative_t4.rst`` (layout of d33bc1a)
+   * - record_1_4
+     - 2 and 4
+     - three levels: GDS, ECO, derivative, whole sign-offs with --record
+       (SIGNOFF PASS at all three)
+     - 66,798; 66,857; 72,579
+     - 30,717; 30,717; 32,896
+     - +39.3; +39.3; +41.9
+     - 0.00
+     - +6.3; +6.3; +6.1 at FF
+     - 0
+     - 0
+     - 55.1%; 55.1%; 55.4%
+     - 8.3%; 8.3%; 9.2%
+     - ``release_1_4.rst`` (a7883e7)

@@ -31,3 +31,19 @@ req_engine_eco,setup_slack_ns,0.039274
 req_engine_eco,synth_cells,60986
 req_engine_eco,timed_endpoints,64018
 req_engine_eco,wire_length_um,422336
+req_engine_t4,bench_adapt_cycles,15677
+req_engine_t4,bench_latency_cycles,135
+req_engine_t4,bench_segment_cycles,2117
+req_engine_t4,cell_area_um2,12060.8
+req_engine_t4,core_area_um2,32896.1
+req_engine_t4,die_area_um2,33731.9
+req_engine_t4,excepted_endpoints,8
+req_engine_t4,exceptions,6
+req_engine_t4,hold_slack_ns,0.006085
+req_engine_t4,max_delays_ns,1
+req_engine_t4,period_ns,1
+req_engine_t4,power_mw,73.6692
+req_engine_t4,setup_slack_ns,0.04189
+req_engine_t4,synth_cells,64903
+req_engine_t4,timed_endpoints,66562
+req_engine_t4,wire_length_um,469084
