@@ -1045,7 +1045,8 @@ at 2:1. The largest 2:1 core within it is again 475 rows by 4,750 sites,
 33,732 um^2, just under the 33,740 um^2 of the estimate. The next size, 476
 rows, would be 53.9% full, marginally nearer to 54%, but larger than the rule
 allows and than the estimate. The spare cells below add 95 um^2, so the
-placed design fills 54.4%.
+placed design fills 54.5% (``make t4-check-floorplan`` on the release
+layout).
 
 Floorplan
 ---------

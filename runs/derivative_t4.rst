@@ -198,6 +198,11 @@ Results
      - 28 checks passed; rebuilt (views of the 476-row layout) and record
        (no row yet) failed, as expected before the record run
 
+The record run of a7883e7 built the same layout again from a clean
+checkout, byte for byte (6_final.odb sha256 3606dd25b8ea), and gave SIGNOFF
+PASS with 29 checks passed, the rebuilt views and the recorded figures
+among them (``release_1_4.rst``).
+
 Not checked in these runs: the derivative in a top, a TT view, and the spare
 cells in use by a metal-only change (their reach and ties are checked, not
 an actual change).
