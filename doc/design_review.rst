@@ -433,5 +433,8 @@ the spare cells and sentences carried over from the engine.
      - review only
 
 The reader also suggested a directed vector with x = -128 and a weight of
--2048 on all four taps, the largest product of each sign. It is listed as
-not yet added.
+-2048 on all four taps, the largest product. It is not yet a vector of the
+testbench. Added to the tail's unit bench as a segment (``make
+check-units-largest``), it fails in the first 20 cycles after the set switch
+at two and at four taps, with the cause not yet found, and is listed in the
+README as a miss.

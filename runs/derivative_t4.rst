@@ -203,6 +203,19 @@ checkout, byte for byte (6_final.odb sha256 3606dd25b8ea), and gave SIGNOFF
 PASS with 29 checks passed, the rebuilt views and the recorded figures
 among them (``release_1_4.rst``).
 
+A directed segment that the review suggested, samples of -128 against
+weights of -2048 in every slot, was added to the tail's unit bench behind
+``make check-units-largest``. It fails, at two taps as at four, in the
+first 20 cycles after the set switch into that segment::
+
+  cycle 6822: got set 0 valid 1 status 0 data 7f0a, expected set 0 valid 1 status 0 data 7f7f
+  cycle 6827: got set 0 valid 1 status 0 data 227f, expected set 0 valid 1 status 0 data 7f7f
+
+The outputs there vary where the model expects a constant, so the bench
+may be driving another segment's main-path values at those cycles, but
+that was not shown. The case stays in as a listed miss, outside the test
+command, until its cause is found.
+
 Not checked in these runs: the derivative in a top, a TT view, and the spare
 cells in use by a metal-only change (their reach and ties are checked, not
 an actual change).

@@ -97,15 +97,19 @@ class Bench:
             self.put(at + k, status_valid=1, status_data=word)
             self.expect(at + k + 1, 1, word)
 
-    def segment(self, tail_set, enables, beats=NEW_BEATS, random_main=False, gap=1):
+    def segment(self, tail_set, enables, beats=NEW_BEATS, random_main=False, gap=1, fill=None):
         """History at one beat a cycle, then new data on the take grid. With
-        fewer than NEW_BEATS beats the segment stops at a missed take slot."""
+        fewer than NEW_BEATS beats the segment stops at a missed take slot.
+        With fill, every sample has that value."""
         number, pairs = tail_set[0], tail_set[1][:self.taps]
         enables &= (1 << self.taps) - 1
         seq = self.seq
         self.seq = (seq + 1) % 4
         history = [self.rng.randint(-128, 127) for _ in range(8 * HISTORY_BEATS)]
         samples = [self.rng.randint(-128, 127) for _ in range(8 * beats)]
+        if fill is not None:
+            history = [fill] * len(history)
+            samples = [fill] * len(samples)
         start = self.cycle
 
         for b in range(HISTORY_BEATS):
@@ -193,7 +197,7 @@ def tail_sets(rng):
     return reset_set, first, second, third, fourth
 
 
-def scenario(taps, seed):
+def scenario(taps, seed, largest=False):
     bench = Bench(taps, seed)
     reset_set, first, second, third, fourth = tail_sets(bench.rng)
 
@@ -231,6 +235,13 @@ def scenario(taps, seed):
     bench.load_shadow(fourth, s6["start"] + 10)
     s7 = bench.segment(fourth, 0b111101, beats=64)
     bench.status(s7["end"] + TAKE_TO_Y + 20)
+    if largest:
+        # The largest products in every slot at once: samples of -128
+        # against weights of -2048
+        extreme = (0, [(33 + slot, -2048) for slot in range(6)])
+        bench.load_shadow(extreme, s7["first_y"] + 200)
+        bench.segment(extreme, 0b111111, beats=32, fill=-128)
+        fourth = extreme
     random_segments(bench, fourth, 10)
     bench.idle(200)
     return bench
@@ -257,9 +268,10 @@ def main():
     parser.add_argument("folder")
     parser.add_argument("--taps", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--largest", action="store_true", help="add a segment of the largest products")
     args = parser.parse_args()
     os.makedirs(args.folder, exist_ok=True)
-    bench = scenario(args.taps, args.seed)
+    bench = scenario(args.taps, args.seed, args.largest)
     total = bench.write(args.folder)
     status = sum(s for s, _ in bench.outputs.values())
     print("%d cycles, %d data beats, %d status beats" % (total, len(bench.outputs) - status, status))
