@@ -211,9 +211,12 @@ first 20 cycles after the set switch into that segment::
   cycle 6822: got set 0 valid 1 status 0 data 7f0a, expected set 0 valid 1 status 0 data 7f7f
   cycle 6827: got set 0 valid 1 status 0 data 227f, expected set 0 valid 1 status 0 data 7f7f
 
-The outputs there vary where the model expects a constant, so the bench
-may be driving another segment's main-path values at those cycles, but
-that was not shown. The case stays in as a listed miss, outside the test
+The outputs there vary where the model expects a constant. In the
+stimulus, the next segment's history starts two cycles after the first
+output of this one (cycle 6770), and the outputs that differ (from cycle
+6817 at two taps, 6822 at four) fall in blocks 3 and 4, while that history
+is written. Whether those writes reach words that the segment still reads,
+or the bench's model of this schedule is wrong, was not found. The case stays in as a listed miss, outside the test
 command, until its cause is found.
 
 Not checked in these runs: the derivative in a top, a TT view, and the spare
