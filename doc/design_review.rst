@@ -433,8 +433,9 @@ the spare cells and sentences carried over from the engine.
      - review only
 
 The reader also suggested a directed vector with x = -128 and a weight of
--2048 on all four taps, the largest product. It is not yet a vector of the
-testbench. Added to the tail's unit bench as a segment (``make
-check-units-largest``), it fails in the first 20 cycles after the set switch
-at two and at four taps, with the cause not yet found, and is listed in the
-README as a miss.
+-2048 on all four taps, the largest product. It is a segment of the tail's
+unit bench (``make check-units`` runs it at two taps, and the bench runs at
+2, 4 and 6), with every output saturating as the model gives. Its first
+version loaded the set after the segment's first history beat, which the
+adaptation unit never does, and failed in the segment's blocks 3 and 4. It
+is not a vector of the top-level testbench.

@@ -204,20 +204,21 @@ PASS with 29 checks passed, the rebuilt views and the recorded figures
 among them (``release_1_4.rst``).
 
 A directed segment that the review suggested, samples of -128 against
-weights of -2048 in every slot, was added to the tail's unit bench behind
-``make check-units-largest``. It fails, at two taps as at four, in the
-first 20 cycles after the set switch into that segment::
+weights of -2048 in every slot, was added to the tail's unit bench. Its
+first version failed, at two taps as at four, in blocks 3 and 4::
 
   cycle 6822: got set 0 valid 1 status 0 data 7f0a, expected set 0 valid 1 status 0 data 7f7f
   cycle 6827: got set 0 valid 1 status 0 data 227f, expected set 0 valid 1 status 0 data 7f7f
 
-The outputs there vary where the model expects a constant. In the
-stimulus, the next segment's history starts two cycles after the first
-output of this one (cycle 6770), and the outputs that differ (from cycle
-6817 at two taps, 6822 at four) fall in blocks 3 and 4, while that history
-is written. Whether those writes reach words that the segment still reads,
-or the bench's model of this schedule is wrong, was not found. The case stays in as a listed miss, outside the test
-command, until its cause is found.
+The bench had loaded the new set at cycle 6639, after the segment's first
+history beat, which the adaptation unit never does (a set applies from the
+first segment whose first history beat follows its last shadow write). By
+the RTL, the tail then places the segment's last-read word by the delays
+still in its shadow registers, the previous set's (up to 543), so the next
+segment's history, written from cycle 6770, can overwrite words that blocks
+3 and 4 still read; we did not trace it in a waveform. With the set loaded before
+the segment, as the specification requires, every output saturates as the
+model gives, at 2, 4 and 6 taps, and the segment is now part of the bench.
 
 Not checked in these runs: the derivative in a top, a TT view, and the spare
 cells in use by a metal-only change (their reach and ties are checked, not

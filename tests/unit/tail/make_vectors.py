@@ -197,7 +197,7 @@ def tail_sets(rng):
     return reset_set, first, second, third, fourth
 
 
-def scenario(taps, seed, largest=False):
+def scenario(taps, seed):
     bench = Bench(taps, seed)
     reset_set, first, second, third, fourth = tail_sets(bench.rng)
 
@@ -235,14 +235,15 @@ def scenario(taps, seed, largest=False):
     bench.load_shadow(fourth, s6["start"] + 10)
     s7 = bench.segment(fourth, 0b111101, beats=64)
     bench.status(s7["end"] + TAKE_TO_Y + 20)
-    if largest:
-        # The largest products in every slot at once: samples of -128
-        # against weights of -2048
-        extreme = (0, [(33 + slot, -2048) for slot in range(6)])
-        bench.load_shadow(extreme, s7["first_y"] + 200)
-        bench.segment(extreme, 0b111111, beats=32, fill=-128)
-        fourth = extreme
-    random_segments(bench, fourth, 10)
+
+    # The largest products in every slot at once: samples of -128 against
+    # weights of -2048. The set is complete before the segment's first
+    # history beat, as the adaptation unit delivers it.
+    largest = (0, [(33 + slot, -2048) for slot in range(6)])
+    assert bench.switched + 1 < bench.cycle - bench.taps
+    bench.load_shadow(largest, bench.cycle - bench.taps)
+    bench.segment(largest, 0b111111, beats=32, fill=-128)
+    random_segments(bench, largest, 10)
     bench.idle(200)
     return bench
 
@@ -268,10 +269,9 @@ def main():
     parser.add_argument("folder")
     parser.add_argument("--taps", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--largest", action="store_true", help="add a segment of the largest products")
     args = parser.parse_args()
     os.makedirs(args.folder, exist_ok=True)
-    bench = scenario(args.taps, args.seed, args.largest)
+    bench = scenario(args.taps, args.seed)
     total = bench.write(args.folder)
     status = sum(s for s, _ in bench.outputs.values())
     print("%d cycles, %d data beats, %d status beats" % (total, len(bench.outputs) - status, status))

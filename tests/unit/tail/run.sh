@@ -1,6 +1,5 @@
 #!/bin/sh
-# Tail unit bench at 2, 4 and 6 taps (TAPS picks others, BUILD the build folder,
-# LARGEST=1 adds the segment of the largest products)
+# Tail unit bench at 2, 4 and 6 taps (TAPS picks others, BUILD the build folder)
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
@@ -10,7 +9,7 @@ seed=${SEED:-1}
 for taps in ${TAPS:-2 4 6}; do
   folder="$build/taps$taps"
   mkdir -p "$folder"
-  python3 "$here/make_vectors.py" "$folder" --taps "$taps" --seed "$seed" ${LARGEST:+--largest}
+  python3 "$here/make_vectors.py" "$folder" --taps "$taps" --seed "$seed"
   verilator --binary --timing -j 2 -Wno-fatal --Mdir "$folder/obj" -o tb \
     --top-module tb_req_tail -GTAIL_TAPS="$taps" \
     "$here/tb_req_tail.sv" "$root/rtl/req_tail.v" "$root/rtl/req_tail_sum.v" \
