@@ -433,3 +433,17 @@ adjusted capacity, which detailed routing resolved with no violation.
      - 55.1%; 55.1%; 55.4%
      - 8.3%; 8.3%; 9.2%
      - ``release_1_4.rst`` (a7883e7)
+   * - release_1_4
+     - 2 and 4
+     - three levels, whole sign-offs with --release (SIGNOFF PASS at all
+       three, nothing open), then the hand-off views
+     - 66,798; 66,857; 72,579
+     - 30,717; 30,717; 32,896
+     - +39.3; +39.3; +41.9
+     - 0.00
+     - +6.3; +6.3; +6.1 at FF
+     - 0
+     - 0
+     - 55.1%; 55.1%; 55.4%
+     - 8.3%; 8.3%; 9.2%
+     - ``release_1_4.rst`` (0b1133f)
