@@ -135,6 +135,23 @@ The three databases are the released ones byte for byte (6_final.odb
 sha256 edc959609221, c033a68da75e and 3606dd25b8ea), so every figure of the
 record run holds for the release commit.
 
+``make handoff`` then ran in the same checkout (35 minutes) and built the
+views of the three levels: GDS, LEF, routed netlist, SPEF and Liberty at SS
+and FF and the SDCs of both modes, for ``req_engine``, its ECO and
+``req_engine_t4``. Its checks passed at each level, and the timing
+correlation and port timing checks failed on their bad cases
+(``excerpts/handoff_0b1133f.txt``)::
+
+  handoff check: 0 failures
+  PASS port timing: 960 arcs, none more than 2 ps from the flat timing
+  PASS timing correlation: 8 figures within 2.0 ps
+  FAIL timing correlation: 4 figures differ by more than 2.0 ps      (bad case)
+  FAIL port timing: 56 figures where the view and the flat timing ... (bad case)
+
+The committed LEF and Liberty views in ``views/``, ``views/eco/`` and
+``views/t4/`` are the rebuilt ones, as the sign-off's ``rebuilt`` check
+found at each level, and the checkout was clean after the runs.
+
 Not checked by the release run: the derivative's power at idle and on the
 workload by unit, which ``make t4-idle-power`` and ``make t4-workload-power``
 measured on the same layout (``derivative_t4.rst``), and the ``faults``,
