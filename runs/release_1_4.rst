@@ -152,6 +152,11 @@ The committed LEF and Liberty views in ``views/``, ``views/eco/`` and
 ``views/t4/`` are the rebuilt ones, as the sign-off's ``rebuilt`` check
 found at each level, and the checkout was clean after the runs.
 
+The test command (``make check`` through ``.ci/run``, with an empty home
+folder) on a clean checkout of cbeea10, the release commit with these
+records, gave ``17 passed, 0 failed`` in 14.7 minutes on 8 threads, beside
+the hand-off run.
+
 Not checked by the release run: the derivative's power at idle and on the
 workload by unit, which ``make t4-idle-power`` and ``make t4-workload-power``
 measured on the same layout (``derivative_t4.rst``), and the ``faults``,
