@@ -23,3 +23,9 @@ define workload_simulation
 	  +test=workload +period_ns=1.0 $(WORKLOAD_PLUSARGS) --activity $(2) --activity-scope req_engine_tb.dut > $(3) 2>&1
 endef
 
+# The top-level bench on a routed netlist, as for the workload activity but
+# with the run's own plusargs and no activity file.
+# $(1) file list, $(2) plusargs, $(3) log
+define bench_netlist_simulation
+	$(SIMULATOR) sim -f $(1) --top req_engine_tb -nospecify --seed 1 --threads $(THREADS) -initreg random:1 --x-initial 0 $(2) > $(3) 2>&1
+endef
