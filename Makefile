@@ -148,6 +148,7 @@ check-own-fails:
 	$(MAKE) --no-print-directory check-hold-fails
 	$(MAKE) --no-print-directory check-gating-fails
 	$(MAKE) --no-print-directory check-eco-gating-fails
+	$(MAKE) --no-print-directory check-tail-schedule-fails
 	! python3 scripts/power_units.py tests/checks/truncated_power.txt --def tests/checks/misplaced_unit.def \
 	  > $(BUILD)/own/truncated_power.log 2>&1
 	grep -q "^FAIL power by unit: only 1 instances" $(BUILD)/own/truncated_power.log
@@ -178,6 +179,8 @@ check-units:
 	mkdir -p $(UNIT_BUILD)/fft $(UNIT_BUILD)/bin_stage
 	$(MAKE) -C tests/unit/fft run BUILD=$(UNIT_BUILD)/fft
 	$(MAKE) -C tests/unit/bin_stage run BUILD=$(UNIT_BUILD)/bin_stage
+
+include tests/unit/tail/tail.mk
 
 # The test command: every step runs, and the last line counts them
 CHECK_STEPS := signoff-design check-model check-units xcheck gating formal place equivalence early \

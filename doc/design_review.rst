@@ -436,6 +436,15 @@ The reader also suggested a directed vector with x = -128 and a weight of
 -2048 on all four taps, the largest product. It is a segment of the tail's
 unit bench (``make check-units`` runs it at two taps, and the bench runs at
 2, 4 and 6), with every output saturating as the model gives. Its first
-version loaded the set after the segment's first history beat, which the
-adaptation unit never does, and failed in the segment's blocks 3 and 4. It
-is not a vector of the top-level testbench.
+version loaded the set 70 cycles after the segment's first history beat,
+which the specification rules out (Coefficient sets). A traced run showed
+the cause. At that first beat the tail placed each tap's block words with
+the old set's delays, which the shadow registers still held, while the reads
+used the new ones. The next segment's history then overwrote words that
+blocks 2 to 7 still had to read, and the outputs went wrong from block 3 on
+(``runs/tail_largest_products.rst``). The RTL behaved as specified. The bench
+now stops with its own message (``TAIL BENCH ERROR illegal schedule``) at any
+shadow write between the first history beat of a segment tagged with a new
+set and the switch to that set, and ``make check-tail-schedule-fails`` runs
+the first version's schedule and expects that message. It is not a vector
+of the top-level testbench.

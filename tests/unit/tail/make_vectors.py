@@ -197,7 +197,7 @@ def tail_sets(rng):
     return reset_set, first, second, third, fourth
 
 
-def scenario(taps, seed):
+def scenario(taps, seed, late_set=False):
     bench = Bench(taps, seed)
     reset_set, first, second, third, fourth = tail_sets(bench.rng)
 
@@ -240,8 +240,13 @@ def scenario(taps, seed):
     # weights of -2048. The set is complete before the segment's first
     # history beat, as the adaptation unit delivers it.
     largest = (0, [(33 + slot, -2048) for slot in range(6)])
-    assert bench.switched + 1 < bench.cycle - bench.taps
-    bench.load_shadow(largest, bench.cycle - bench.taps)
+    if late_set:
+        # Bad case: the set is loaded about 70 cycles after the segment's
+        # first history beat, which the bench must refuse.
+        bench.load_shadow(largest, s7["first_y"] + 200)
+    else:
+        assert bench.switched + 1 < bench.cycle - bench.taps
+        bench.load_shadow(largest, bench.cycle - bench.taps)
     bench.segment(largest, 0b111111, beats=32, fill=-128)
     random_segments(bench, largest, 10)
     bench.idle(200)
@@ -269,9 +274,11 @@ def main():
     parser.add_argument("folder")
     parser.add_argument("--taps", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--late-set", action="store_true",
+                        help="load the set of the largest products after that segment's first history beat")
     args = parser.parse_args()
     os.makedirs(args.folder, exist_ok=True)
-    bench = scenario(args.taps, args.seed)
+    bench = scenario(args.taps, args.seed, args.late_set)
     total = bench.write(args.folder)
     status = sum(s for s, _ in bench.outputs.values())
     print("%d cycles, %d data beats, %d status beats" % (total, len(bench.outputs) - status, status))

@@ -120,6 +120,37 @@ module tb_req_tail;
   logic  expect_status;
   logic [15:0] expect_data;
 
+  // Coefficient set schedule
+  // The tail reads a new set's delays from the shadow registers at the first
+  // history beat of the segment tagged with it, again at the early tag and
+  // once more at the switch. A shadow write in between gives the segment parts
+  // of two sets, so the run stops at that write with its own message.
+  logic bench_set;
+  logic set_pending;
+  logic pending_set;
+  int   pending_cycle;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      bench_set = 1'b0;
+      set_pending = 1'b0;
+    end else begin
+      if (dl_start && dl_set != bench_set && !set_pending) begin
+        set_pending = 1'b1;
+        pending_set = dl_set;
+        pending_cycle = cycle - 1;
+      end
+      if (shadow_write && set_pending) begin
+        $fatal(1, "TAIL BENCH ERROR illegal schedule: shadow write to slot %0d in cycle %0d, once a segment tagged with set %0d took its first history beat (cycle %0d) and before the switch to that set",
+               shadow_slot, cycle - 1, pending_set, pending_cycle);
+      end
+      if (y_valid && y_seg && y_tag_set != bench_set) begin
+        bench_set = y_tag_set;
+        set_pending = 1'b0;
+      end
+    end
+  end
+
   initial begin
     if (!$value$plusargs("vectors=%s", folder)) begin
       folder = ".";
