@@ -199,8 +199,9 @@ A status packet is four consecutive beats with ``out_status`` high.
 
 Event flags: bit 0 update completed, 1 protocol error, 2 underrun, 3 status
 request, 4 window skipped, 5 window discarded, 6 output clipped (from release
-1.3). The five event counters are 8 bits wide, count from reset and stop at
-255. The flags cover the events since the previous packet.
+1.3), 7 set applied (from release 1.5, ``req_engine_t4`` only). The five event
+counters are 8 bits wide, count from reset and stop at 255. The flags cover
+the events since the previous packet.
 
 From release 1.3, beat 3 bits 7:1 count the output samples clipped since the
 previous packet, stopping at 127, and flag 6 is set when that count is not
@@ -208,6 +209,18 @@ zero. A sample is clipped when its rounded value lies outside -128 to 127
 and the saturation replaces it, so a data beat clips zero, one or two
 samples, and a clip is an event of its output beat's cycle. Clips raise no
 packet. Releases 1.0 to 1.2 send zero in these bits.
+
+From release 1.5, flag 7 reports that new coefficients reach the output
+stream. Its event is the first output beat of a block computed with a
+coefficient set other than the previous output block's. Sets apply only at
+block 0 of a segment, so the event's cycle is t0 + 135, where t0 is the take
+of the segment's first new-data beat. After reset the previous set is the
+reset set (bins 1.0, tail weights 0), so the first set applied after a reset
+is flagged too. A segment aborted before its first block completes produces
+no output and no event, and the switch and its flag come with the next
+segment's first block. Like clips, the event raises no packet, and it is
+reported by the next packet that a raising event sends. Several switches
+between two packets give one flag. Releases 1.0 to 1.4 send zero in bit 7.
 
 Updates, protocol errors, underruns and status requests raise a packet. Let E
 be the cycle of such an event: the offending beat's cycle, the empty take
@@ -264,6 +277,20 @@ Where requests meet
      - reported in the next packet if it is later than s - 3 of the current one
    * - clipped beats in s - 2 and s - 1 before a packet (from release 1.3)
      - counted and flagged in the next packet, never in both
+   * - a set applied in s - 3 before a packet (from release 1.5)
+     - flagged in that packet
+   * - a set applied in s - 2 or s - 1 before a packet, or while it is being
+       sent (from release 1.5)
+     - flagged in the next packet, never in both
+   * - a set applied and a clip in one output beat (from release 1.5)
+     - flags 6 and 7 in the same packet, and the clip is counted
+   * - a set applied in the cycle of a raising event (from release 1.5)
+     - both flagged in the packet that the raising event sends
+   * - two sets applied between packets (from release 1.5)
+     - one flag
+   * - a set applied with its first output beats lost in a reset
+     - no event; a flag pending at the reset is cleared with the other
+       events, and the previous set after the reset is the reset set
 
 Reset
 =====

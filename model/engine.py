@@ -45,6 +45,7 @@ FLAG_REQUEST = 0x08
 FLAG_SKIPPED = 0x10
 FLAG_DISCARDED = 0x20
 FLAG_CLIP = 0x40
+FLAG_SET_APPLIED = 0x80
 RAISING_FLAGS = FLAG_UPDATE | FLAG_PROTOCOL | FLAG_UNDERRUN | FLAG_REQUEST
 CLIP_LIMIT = 127
 
@@ -73,9 +74,10 @@ class Segment:
 
 class Engine:
     def __init__(self, taps, set_cycles=UPDATE_SET_CYCLES, idle_cycles=UPDATE_IDLE_CYCLES,
-                 clip_monitor=False):
+                 clip_monitor=False, set_applied_flag=False):
         self.taps = taps
         self.clip_monitor = clip_monitor
+        self.set_applied_flag = set_applied_flag
         self.set_cycles = set_cycles
         self.idle_cycles = idle_cycles
         self.ready = {}
@@ -89,6 +91,7 @@ class Engine:
         self.in_reset = True
         self.outputs = {}
         self.clips = {}
+        self.set_events = set()
 
     def clear(self, cycle):
         self.step = 4
@@ -115,6 +118,8 @@ class Engine:
         self.reported = 0
         self.status_busy_until = 0
         self.clip_horizon = cycle
+        self.output_set = (self.set_bins, self.set_tail)
+        self.set_horizon = cycle
         self.freeze_changes = []
         self.reserved = set()
 
@@ -213,6 +218,11 @@ class Engine:
         if block == 0:
             self.applied.append(dict(segment=segment.start, set=segment.set_number,
                                      take=segment.take_cycles[0]))
+            # Sets are compared as objects, because every update makes a new
+            # set, even one equal in value to the last.
+            if segment.bins is not self.output_set[0] or segment.tail is not self.output_set[1]:
+                self.set_events.add(segment.take_cycles[0] + LATENCY)
+            self.output_set = (segment.bins, segment.tail)
 
     # errors and updates
 
@@ -275,6 +285,8 @@ class Engine:
             clips = self.clips_until(horizon)
             if clips:
                 flags |= FLAG_CLIP
+        if self.set_applied_flag and self.sets_applied_until(horizon):
+            flags |= FLAG_SET_APPLIED
         set_number = self.set_number if self.set_done_cycle <= horizon else self.set_number ^ 1
         counts = self.counts
         words = [
@@ -294,6 +306,13 @@ class Engine:
         clips = sum(n for c, n in self.clips.items() if self.clip_horizon < c <= horizon)
         self.clip_horizon = horizon
         return clips
+
+    def sets_applied_until(self, horizon):
+        """True when a set reached the output stream since the previous
+        packet's horizon, up to this one's."""
+        found = any(self.set_horizon < c <= horizon for c in self.set_events)
+        self.set_horizon = horizon
+        return found
 
     def freeze_log(self, horizon):
         value = 0
@@ -323,6 +342,7 @@ class Engine:
                 self.in_reset = True
                 self.outputs = {c: v for c, v in self.outputs.items() if c < cycle}
                 self.clips = {c: n for c, n in self.clips.items() if c < cycle}
+                self.set_events = {c for c in self.set_events if c < cycle}
             if self.in_reset:
                 if release is not None and cycle == release + RELEASE_TO_READY:
                     self.clear(cycle)

@@ -13,7 +13,8 @@ sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
 from engine import (KIND_HISTORY, KIND_NEW, KIND_CONFIG, NEW_BEATS, HISTORY_BEATS,
                     REG_STEP, REG_INTERVAL, REG_FREEZE, REG_ENABLES, REG_OFFSET,
                     REG_STATUS, RESET_TO_READY_LOW, RELEASE_TO_READY, INIT_CYCLES,
-                    LATENCY, TAKE_SPACING, STATUS_BEATS, signed8)
+                    LATENCY, TAKE_SPACING, STATUS_BEATS, STATUS_DELAY, FLAG_UNDERRUN,
+                    FLAG_REQUEST, FLAG_CLIP, FLAG_SET_APPLIED, signed8)
 from scenario import Scenario, Channel, Tones, Gain, Periodic
 
 TAIL_TAPS = 2
@@ -45,8 +46,9 @@ EVENT_SCAN = 0x09
 EVENT_TAPS = 0x0A
 EVENT_END = 0xFF
 
-RELEASES = ("1.2", "1.3")
+RELEASES = ("1.2", "1.3", "1.5")
 CLIP_FIELD = 1
+SET_FIELD = 3
 
 CASES = {}
 FIRST_RELEASE = {}
@@ -69,11 +71,17 @@ def clip_monitor():
     return release != "1.2"
 
 
+def set_applied_flag():
+    return release == "1.5"
+
+
 def new_run(error_offset=64, step=0, interval=1, offset_value=None, settings=True):
     """A case that starts with a minimum reset, then its settings in the
     first ready cycle. The capture interval is set only here, while the
     segment count is still zero."""
     engine_args = dict(clip_monitor=True) if clip_monitor() else {}
+    if set_applied_flag():
+        engine_args["set_applied_flag"] = True
     run = Scenario(TAIL_TAPS, error_offset=error_offset, **engine_args)
     run.quiet = False
     run.scan = []
@@ -908,6 +916,180 @@ def check_clip_windows(run, designs, found, first_release=1):
         assert clip_fields(found[cycle]) == reported(count), (cycle, count)
 
 
+# set-applied flag (release 1.5)
+# A switch's event is the first beat of a block, which 15 more data beats
+# follow, so it lies at least 16 cycles before the next packet's first beat
+# and at least 4 after the previous packet's.
+
+def set_flag(words):
+    return words[0] >> 7 & 1
+
+
+def set_switches(run, engine):
+    """First output cycles of the blocks whose set number differs from the
+    previous output block's in the same reset epoch, where the reset set
+    counts as set 0. Blocks whose first beat was lost in a reset give none."""
+    switches = []
+    epoch = None
+    previous = 0
+    for entry in engine.applied:
+        release = max(r for r in run.releases if r <= entry["take"])
+        if release != epoch:
+            epoch = release
+            previous = 0
+        first = entry["take"] + LATENCY
+        if entry["set"] != previous and first in engine.outputs:
+            switches.append(first)
+        previous = entry["set"]
+    return switches
+
+
+def check_set_windows(run, switches, found):
+    """Every packet's flag 7 against the switches since the previous
+    packet's horizon or the last reset. Returns the switches that each
+    packet reports."""
+    reports = {}
+    horizon = run.releases[0]
+    for cycle in sorted(found):
+        horizon = max(horizon, max(r for r in run.releases if r < cycle))
+        reports[cycle] = [e for e in switches if horizon < e <= cycle - STATUS_DELAY]
+        horizon = cycle - STATUS_DELAY
+        assert set_flag(found[cycle]) == int(bool(reports[cycle])), (cycle, reports[cycle])
+    return reports
+
+
+@case
+@since("1.5")
+def set_applied():
+    """The tail_moves scenario, then sets applied next to packets, in a
+    clipped beat, after an aborted segment, and across resets."""
+    assert set_applied_flag()
+    run = tail_moves()
+    moves_end = run.total
+    run.wait_until(moves_end)
+    at = {}
+    sets = {}
+
+    # The tail has switched when the reset reaches the logic, but the block's
+    # first beat is lost, so the switch gives no event.
+    run.reset(MINIMUM_RESET)
+    adapt_gain(run, 171)
+    start = run.segment(Clipping(172, {}), hole_at=4)
+    at["lost"] = pair_cycle(start, 0)
+    run.reset(MINIMUM_RESET, at=at["lost"] - RESET_TO_READY_LOW)
+    at["after_lost"] = request_at(run, run.cycle) + STATUS_DELAY
+
+    # the first switch after that reset, in a beat that clips both samples
+    # and in the cycle of a status request
+    sets["window"] = adapt_gain(run, 173)
+    start = run.segment(Clipping(174, {0: 2}), hole_at=4)
+    sets["first"] = start
+    at["first"] = request_at(run, pair_cycle(start, 0))
+    at["first_packet"] = at["first"] + 16
+    at["first_again"] = request_at(run, at["first_packet"] + 20) + STATUS_DELAY
+
+    # An underrun in the 33rd take slot sends a packet that ends in the cycle
+    # before the switch, and the next packet reports it.
+    run.idle(300)
+    run.reset(MINIMUM_RESET)
+    adapt_gain(run, 175)
+    start = run.segment(Clipping(176, {}), hole_at=32)
+    at["after"] = pair_cycle(start, 0)
+    at["underrun_packet"] = start + HISTORY_BEATS + 32 * TAKE_SPACING + STATUS_DELAY
+    request_at(run, run.cycle)
+    at["after_packet"] = at["after"] + 32 * TAKE_SPACING
+
+    # a segment aborted in its second take slot takes the new set, and the
+    # next one applies it
+    run.idle(300)
+    run.reset(MINIMUM_RESET)
+    adapt_gain(run, 177)
+    sets["aborted"] = run.segment(Clipping(178, {}), hole_at=1)
+    start = run.segment(Clipping(179, {}), hole_at=4)
+    sets["moved"] = start
+    at["moved"] = pair_cycle(start, 0)
+    at["moved_packet"] = request_at(run, pair_cycle(start, 15) + 1) + STATUS_DELAY
+
+    # a reset with the switch pending
+    run.idle(300)
+    run.reset(MINIMUM_RESET)
+    adapt_gain(run, 180)
+    start = run.segment(Clipping(181, {}), hole_at=4)
+    at["pending"] = pair_cycle(start, 0)
+    run.reset(MINIMUM_RESET, at=at["pending"] + 100)
+    at["after_pending"] = request_at(run, run.cycle) + STATUS_DELAY
+
+    # rst_n falls in the first beat of the packet that reports a switch, so
+    # beats 0 and 1 go out
+    adapt_gain(run, 182)
+    start = run.segment(Clipping(183, {}), hole_at=4)
+    at["cut"] = pair_cycle(start, 0)
+    at["cut_packet"] = request_at(run, at["cut"] + 13) + STATUS_DELAY
+    run.reset(MINIMUM_RESET, at=at["cut_packet"])
+    at["after_cut"] = request_at(run, run.cycle) + STATUS_DELAY
+    engine = finish(run)
+
+    # the tail_moves part is the tail_moves case
+    reference = tail_moves().engine
+    assert {c: v for c, v in engine.outputs.items() if c < moves_end} == reference.outputs
+
+    # the model's events against the set numbers of the output blocks
+    switches = set_switches(run, engine)
+    assert switches == sorted(engine.set_events), (switches, sorted(engine.set_events))
+    found = packets(engine)
+    reports = check_set_windows(run, switches, found)
+
+    # No packet reports two switches. A new set needs a window, whose segment
+    # outputs the set before it, and its completion raises a packet that goes
+    # out before the next segment's first block.
+    assert all(len(e) <= 1 for e in reports.values())
+    moves = [e for e in switches if e < moves_end]
+    assert len(moves) == len(FOUR_TAP_MOVES) and all(reports[c] for c in found if moves[0] <= c < moves_end)
+
+    flags = lambda cycle: found[cycle][0] & 0xFF
+    released = lambda cycle: max(r for r in run.releases if r <= cycle)
+
+    # lost in the reset: block 0 of set 1 completed, its beats are gone
+    lost = [entry for entry in engine.applied if entry["take"] + LATENCY == at["lost"]]
+    assert len(lost) == 1 and lost[0]["set"] == 1
+    assert at["lost"] not in engine.outputs and at["lost"] - 1 not in engine.outputs
+    assert released(at["lost"] + 100) == at["lost"] - RESET_TO_READY_LOW + MINIMUM_RESET
+    assert flags(at["after_lost"]) == FLAG_REQUEST
+
+    # first switch after the reset, a clip and a request in one cycle
+    assert applied_set(engine, sets["window"]) == 0 and applied_set(engine, sets["first"]) == 1
+    assert [e for e in switches if released(at["first"]) < e <= at["first"]] == [at["first"]]
+    assert engine.clips[at["first"]] == 2
+    assert at["first_packet"] in found and flags(at["first_packet"]) == FLAG_SET_APPLIED | FLAG_CLIP | FLAG_REQUEST
+    assert reports[at["first_packet"]] == [at["first"]]
+    assert min(c for c in found if c > at["first_packet"]) == at["first_again"]
+    assert flags(at["first_again"]) == FLAG_REQUEST
+
+    # packet in s = e - 4, then the switch in the next one
+    s = at["underrun_packet"]
+    assert s == at["after"] - 4 and flags(s) == FLAG_UNDERRUN
+    assert at["after_packet"] in found and reports[at["after_packet"]] == [at["after"]]
+    assert min(c for c in found if c > s) == at["after_packet"]
+
+    # aborted before its first block: no block 0, the next segment switches
+    assert applied_set(engine, sets["aborted"]) is None and applied_set(engine, sets["moved"]) == 1
+    assert not outputs_of(engine, sets["aborted"])
+    aborted_packet = max(c for c in found if c < at["moved"])
+    assert aborted_packet > sets["aborted"] and flags(aborted_packet) == FLAG_UNDERRUN
+    assert reports[at["moved_packet"]] == [at["moved"]] and at["moved_packet"] - at["moved"] == 19
+
+    # flag pending at a reset
+    assert at["pending"] in switches
+    assert not any(at["pending"] - STATUS_DELAY <= c < at["after_pending"] for c in found)
+    assert flags(at["after_pending"]) == FLAG_REQUEST
+
+    # reset in mid-packet: beats 0 and 1 are out, the flag with them
+    assert len(found[at["cut_packet"]]) == 2 and reports[at["cut_packet"]] == [at["cut"]]
+    assert at["cut_packet"] - at["cut"] == 16
+    assert flags(at["after_cut"]) == FLAG_REQUEST
+    return run
+
+
 # clock-gating cases (tests/gating)
 # The gating bench reads the same files and a few marks of its own. A busy
 # mark pair spans a captured window from its first history beat to the end of
@@ -1267,7 +1449,11 @@ def write(name, run, out):
             level = value
     assert len(ready) - 2 < READY_SIZE
 
-    if engine.clip_monitor:
+    if engine.set_applied_flag:
+        expect = header(name, "cycle_status_segment_index_data_desired: one output beat, "
+                        "with the clipped samples of a data beat in bits 2:1 of the status field "
+                        "and its set-applied event in bit 3")
+    elif engine.clip_monitor:
         expect = header(name, "cycle_status_segment_index_data_desired: one output beat, "
                         "with the clipped samples of a data beat in bits 2:1 of the status field")
     else:
@@ -1280,7 +1466,9 @@ def write(name, run, out):
             desired = run.desired[start]
             pair = (desired[index] & 0xFF) | (desired[index + 1] & 0xFF) << 8
             clips = engine.clips[cycle] if engine.clip_monitor else 0
-            expect.append("%06x_%x_%06x_%03x_%04x_%04x" % (cycle, clips << CLIP_FIELD, start, index, word, pair))
+            applied = int(cycle in engine.set_events) if engine.set_applied_flag else 0
+            field = clips << CLIP_FIELD | applied << SET_FIELD
+            expect.append("%06x_%x_%06x_%03x_%04x_%04x" % (cycle, field, start, index, word, pair))
     assert len(expect) - 2 < EXPECT_SIZE
 
     events = []
@@ -1333,6 +1521,8 @@ def main():
     parser.add_argument("--taps", type=int, choices=TAP_COUNTS, default=TAIL_TAPS, help="tail taps of the design")
     parser.add_argument("--out", default=HERE, help="folder of the case folders (default: this script's)")
     arguments = parser.parse_args()
+    if arguments.release == "1.5" and arguments.taps != 4:
+        parser.error("release 1.5 is built at four taps only")
     available = [name for name in CASES
                  if RELEASES.index(FIRST_RELEASE.get(name, "1.2")) <= RELEASES.index(arguments.release)]
     names = arguments.cases or available
