@@ -129,6 +129,7 @@ def main():
     spares = 0
     area = 0.0
     centres = []
+    used = []
     print("%-12s %9s %9s  %s" % ("cluster", "x (um)", "y (um)", "cells"))
     for key in sorted(clusters):
         prefix = "spare_%d_%d" % key
@@ -162,14 +163,20 @@ def main():
         for name in names:
             if name in ties:
                 continue
+            outputs = [net for (instance, pin), net in pin_net.items() if instance == name and pin in OUTPUTS]
+            kind = re.sub(r"_ASAP7_75t_\w+$", "", masters[name])
+            if outputs:
+                used.append((name, kind, outputs[0]))
             for (instance, pin), net in pin_net.items():
-                if instance != name:
+                if instance != name or pin in OUTPUTS:
                     continue
-                if pin in OUTPUTS:
-                    fail("%s/%s drives net %s" % (name, pin, net))
-                elif pin == "CLK":
+                if pin == "CLK":
                     if net in lows:
                         fail("%s/CLK is tied" % name)
+                elif outputs and net in lows:
+                    fail("%s drives %s but its pin %s is still tied" % (name, outputs[0], pin))
+                elif outputs:
+                    continue
                 elif net not in lows:
                     fail("%s/%s is on %s, not on a tie net of its cluster" % (name, pin, net))
                 else:
@@ -240,6 +247,19 @@ def main():
     elif worst > arguments.reach:
         fail("the point (%.1f, %.1f) is %.1f um from the nearest cluster, the plan allows %.1f"
              % (worst_point[0], worst_point[1], worst, arguments.reach))
+
+    # Spares that a metal-only change took
+    kinds = collections.Counter()
+    for name, kind, net in sorted(used):
+        print("used %-22s %-8s drives %s" % (name, kind, net))
+        kinds[kind] += 1
+    total = collections.Counter()
+    for kind, count in MIX.items():
+        total[kind] = count * len(clusters)
+    print("spare cells used: %d (%s); left: %d (%s)" % (
+        len(used), ", ".join("%s %d" % item for item in sorted(kinds.items())) or "none",
+        sum(total.values()) - len(used),
+        ", ".join("%s %d" % (kind, total[kind] - kinds[kind]) for kind in sorted(total))))
 
     cells = sum(1 for master in masters.values()
                 if not master.startswith(("TAPCELL", "FILLER", "DECAP", "fake")))

@@ -1,0 +1,112 @@
+# Release 1.5: the set-applied flag, as a metal-only ECO through the spare
+# cells of the routed 1.4 layout of the four-tap derivative
+include = "signoff/req_engine_t4.limits.toml"
+design = "t4eco/design.json"
+
+# synth is the 1.4 synthesis with the patch's register cones copied in from
+# the synthesis of the patched RTL (flow/t4eco.mk gives the reason).
+[files]
+synth = "build/t4eco/reference/req_engine_t4.v"
+def = "build/t4/flow/results/asap7/req_engine_t4/eco/6_final.def"
+gds = "build/t4/flow/results/asap7/req_engine_t4/eco/6_final.gds"
+
+# The start is the routed 1.4 database as its DEF, since the sign-off's
+# reader takes an older database schema than the layout tool writes.
+[frozen]
+start = "build/t4/flow/results/asap7/req_engine_t4/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+reason = "a metal-only change: the new logic uses spare cells that release 1.4 placed, and only their pins and the wires of the changed nets move"
+
+# The ECO's own targets, as the plan in the specification predicts them
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 50
+
+[[mode]]
+name = "func"
+sdc = ["constraints/req_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/req_engine_shift.sdc"]
+
+# Budgets beyond the specification's: scan ports in functional mode, where
+# scan_en cuts their paths, and the functional ports while shifting.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "err_*"
+modes = ["shift"]
+input_ns = [0.0, 0.550]
+
+# Memories with our own models; the kit's regfile model has the wrong ports
+# and its RAM model ORs writes.
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; scan_out is tied low in the RTL"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pin, released through the two-flop synchronizer u_reset"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "while shifting, the reset still clears only the synchronizer, whose flops are not on a chain"
