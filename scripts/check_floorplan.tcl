@@ -289,7 +289,9 @@ foreach net [$block getNets] {
 
 # Scan chains
 # From each scan_in to SI, then QN to the next SI, to scan_out. Repair may put
-# buffers, hold buffers or inverters on the way, which a chain passes through.
+# buffers, hold buffers or inverters on the way, which a chain passes through;
+# on a routed layout these include the clock-class inverters (CKINVDC) that
+# repair takes for a strong driver.
 proc follow {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -298,7 +300,7 @@ proc follow {net} {
     set master [[$inst getMaster] getName]
     if {[[$iterm getMTerm] getName] eq "SI"} {
       lappend found $inst
-    } elseif {[string match BUF* $master] || [string match HB* $master] || [string match INV* $master]} {
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
       set out [[$inst findITerm Y] getNet]
       if {$out ne "NULL"} {
         lappend found {*}[follow $out]
