@@ -184,7 +184,9 @@ include tests/unit/tail/tail.mk
 
 # The test command: every step runs, and the last line counts them
 CHECK_STEPS := signoff-design check-model check-units xcheck gating formal place equivalence early \
-  check-floorplan check-vt check-own-fails eco-design eco-gating t4-design check-t4-bench-fails t4-formal
+  check-floorplan check-vt check-own-fails eco-design eco-gating t4-design check-t4-bench-fails t4-formal \
+  t4eco-design check-t4eco-bench-fails check-t4eco-mutants check-t4eco-mutants-fails check-status-applied \
+  check-status-applied-fails eco-early t4eco-early
 
 check:
 	@passed=0; failed=0; \

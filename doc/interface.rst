@@ -277,18 +277,21 @@ Where requests meet
      - reported in the next packet if it is later than s - 3 of the current one
    * - clipped beats in s - 2 and s - 1 before a packet (from release 1.3)
      - counted and flagged in the next packet, never in both
-   * - a set applied in s - 3 before a packet (from release 1.5)
-     - flagged in that packet
-   * - a set applied in s - 2 or s - 1 before a packet, or while it is being
-       sent (from release 1.5)
-     - flagged in the next packet, never in both
+   * - a set applied and a packet (from release 1.5)
+     - cannot meet at the ports: a set applies at the first of a block's 16
+       data beats, and a packet never overlaps data beats, so the event lies
+       at s - 16 or earlier, or at s + 4 or later. The status unit takes an
+       event of any cycle up to s - 3 into the packet and a later one into
+       the next, never both
    * - a set applied and a clip in one output beat (from release 1.5)
      - flags 6 and 7 in the same packet, and the clip is counted
    * - a set applied in the cycle of a raising event (from release 1.5)
      - both flagged in the packet that the raising event sends
    * - two sets applied between packets (from release 1.5)
-     - one flag
-   * - a set applied with its first output beats lost in a reset
+     - cannot happen at the ports, because each set's completion sends a
+       packet before the set applies; the status unit would send one flag
+   * - a set applied with its first output beats lost in a reset (from
+       release 1.5)
      - no event; a flag pending at the reset is cleared with the other
        events, and the previous set after the reset is the reset set
 
@@ -305,3 +308,8 @@ tail weights 0, set number 0, registers at their reset values, counters 0)
 and the response memory is initialized within the first
 ``INIT_CYCLES`` of ``model/engine.py``; a window that falls due before then is
 skipped. While the logic is in reset, error beats are ignored.
+
+Shift mode leaves every register with what the chains shifted in, so a
+reset of at least 16 cycles must follow it before the engine is used again.
+From release 1.5 this includes the set-applied flag and its delay flops,
+which would otherwise set flag 7 in the first packet without a set applied.

@@ -5,7 +5,7 @@
 .PHONY: eco-sources eco-synth eco-edits eco-layout eco-gds eco-design eco-check-clock-tree eco-check-floorplan \
   eco-check-vt eco-gated-sinks eco-check-gating-timing eco-check-scan eco-xcheck eco-check-correlation \
   eco-handoff-views eco-views eco-handoff eco-idle-power eco-workload-power eco-check-edits \
-  eco-gating check-eco-gating-fails
+  eco-gating check-eco-gating-fails eco-early
 
 ECO         := $(BUILD)/eco
 ECO_SRC     := $(ECO)/src
@@ -227,3 +227,7 @@ eco-check-edits: $(ECO_RESULTS)/6_final.v $(ECO)/edits.tcl
 	! python3 scripts/eco_cones.py --after $(ECO_NETLIST) --layout $(FLOW_RESULTS)/6_final.v --liberty $(ECO_LIBS) \
 	  --expect-none > $(ECO)/edits_base.log 2>&1
 	grep -h "^eco cones: FAIL the layout lacks the changed logic: 8 registers changed, 12 added" $(ECO)/edits_base.log
+
+# Early sign-off of the ECO level's constraints on its synthesized netlist
+eco-early: $(ECO_NETLIST)
+	signoff run $(ECO_SIGNOFF) --early $(ECO_NETLIST) --out $(BUILD)/signoff/eco_early

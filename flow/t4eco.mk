@@ -2,7 +2,7 @@
 # the routed 1.4 layout. The patches in t4eco/ go to a copy of the
 # derivative's sources, and the change is made with the spare cells alone.
 
-.PHONY: t4eco-sources t4eco-synth t4eco-reference t4eco-edits t4eco-layout t4eco-gds t4eco-design t4eco-check-edits \
+.PHONY: t4eco-sources t4eco-early t4eco-synth t4eco-reference t4eco-edits t4eco-layout t4eco-gds t4eco-design t4eco-check-edits \
   t4eco-check-clock-tree t4eco-check-floorplan t4eco-check-vt t4eco-check-gating-timing t4eco-check-scan t4eco-xcheck \
   t4eco-gating t4eco-check-spares t4eco-check-correlation t4eco-handoff-views t4eco-views t4eco-handoff \
   t4eco-idle-power t4eco-workload-power t4eco-signoff
@@ -257,10 +257,17 @@ t4eco-signoff: t4eco-gds t4eco-reference t4eco-check-edits t4eco-check-clock-tre
 	signoff run $(T4ECO_SIGNOFF) --out $(BUILD)/signoff/t4eco_full -j 4 $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory t4eco-check-correlation
 
+# Early sign-off of the derivative's and the ECO's constraints on their
+# synthesized netlists, as CI runs it for the engine on its placed layout
+t4eco-early: $(T4ECO_REFERENCE) $(T4_NETLIST)
+	signoff run $(T4_SIGNOFF) --early $(T4_NETLIST) --out $(BUILD)/signoff/t4_early
+	signoff run $(T4ECO_SIGNOFF) --early $(T4ECO_REFERENCE) --out $(BUILD)/signoff/t4eco_early
+
 # Sign-off tool on the patched copy: lock, design, bench and mutants
 t4eco-design: $(T4ECO_SRC)/ready $(T4ECO_CASES)/ready
 	signoff run $(T4ECO_SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/t4eco_design
 
--include tests/t4eco.mk
+include tests/t4eco.mk
+include tests/unit/status/status.mk
 
 endif

@@ -110,3 +110,16 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "while shifting, the reset still clears only the synchronizer, whose flops are not on a chain"
+
+# Hand-off views of the ECO layout, built again by make signoff
+[[rebuilt]]
+committed = "views/t4eco/req_engine_t4.lef"
+built = "build/t4eco/handoff/req_engine_t4.lef"
+
+[[rebuilt]]
+committed = "views/t4eco/req_engine_t4_SS.lib"
+built = "build/t4eco/handoff/req_engine_t4_SS.lib"
+
+[[rebuilt]]
+committed = "views/t4eco/req_engine_t4_FF.lib"
+built = "build/t4eco/handoff/req_engine_t4_FF.lib"
