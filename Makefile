@@ -213,11 +213,13 @@ include flow/t4eco.mk
 
 # Whole sign-off on the routed layout, with the own checks that it leaves out
 # and the flow's timing against it, then the same for the ECO of release 1.3
-# on that layout and for the four-tap derivative. One sign-off runs at a time.
+# on that layout, for the four-tap derivative and for its metal-only ECO of
+# release 1.5. One sign-off runs at a time.
 SIGNOFF_FLAGS ?=
 signoff: level-signoff
 	$(MAKE) --no-print-directory eco-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
 	$(MAKE) --no-print-directory t4-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
+	$(MAKE) --no-print-directory t4eco-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
 
 # One level: the hand-off views are built first, for the sign-off's rebuilt check.
 LEVEL_CHECKS ?= xcheck gating

@@ -448,3 +448,86 @@ shadow write between the first history beat of a segment tagged with a new
 set and the switch to that set, and ``make check-tail-schedule-fails`` runs
 the first version's schedule and expects that message. It is not a vector
 of the top-level testbench.
+
+Release 1.5
+===========
+
+The plan of the metal-only ECO (specification, section Release 1.5: the
+set-applied flag as a metal-only ECO) was read by a reader with no part in
+it, with the requirements, the specification, the interface page, the
+patched RTL, the planner's choices and the log of a trial run of the layout
+stage, before the stage and the planner took their final form. The reader
+worked the event in each cycle from s - 4 to s + 1 around a packet, a
+switch and a clip in one beat, resets with the flag pending and in
+mid-packet, the minimum reset from X, shift mode with the used flops on the
+chains, hold at FF on each new path, the longest new net at SS and a spare
+kind running out. The event timing, the merge, the resets and the minimum
+reset held in every case, and timing met. The faults were in verification,
+scan and the plan's own figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Nothing could test flag 7 yet: the vectors of release 1.5 did not
+       exist, the model had no flag 7 and the plan no verification.
+     - serious
+     - Flag 7 in the model and a release 1.5 of the generator with the
+       ``set_applied`` case; the bench checks flag 7 of every packet. Cycles
+       from s - 15 to s + 3 cannot occur at the ports (a set applies at the
+       first of 16 data beats), so a unit bench of the status unit drives
+       them.
+     - ``set_applied`` on RTL and netlists, ``check-t4eco-bench-fails``,
+       ``check-status-applied``
+   * - E2
+     - Seven chains grow by one flop, so six of them change the polarity at
+       ``scan_out``, and the plan did not tell the top.
+     - serious
+     - The integration notes give the 1.5 lengths and polarities; a top's
+       patterns come from the 1.5 netlist.
+     - ``make t4eco-check-scan`` (every chain shifts with its new length)
+   * - E3
+     - The path from ``active_set`` into the first delay flop, +7.4 ps of
+       hold at FF, was in no report, because the stage reported only paths
+       through new nets.
+     - minor
+     - The stage times every path into and out of the used flops and
+       through the merge at each corner and stops below a hold of 2 ps; the
+       table in the plan gives it (+8.7 ps).
+     - stage log (``FLW-0988``), sign-off ``slack``
+   * - E4
+     - The new nets' lengths left out the scan links on the same nets (up
+       to 93 um).
+     - minor
+     - The stage prints every changed net's length after stitching, and
+       the plan gives them (up to 169 um, with anchors whose clocks are no
+       earlier than the new flop's).
+     - stage log (``FLW-0986``), sign-off ``electrical``
+   * - E5
+     - The reach was measured from fixed points on a line, so the delay
+       line detoured north (hops of 36 and 51 um).
+     - minor
+     - The delay flops take the free flops within 15 um of the line, in
+       their order along it: all in row 2 of the clusters, hops of 34, 36,
+       22 and 19 um.
+     - ``make t4eco-edits`` (the choices printed)
+   * - E6
+     - Several sentences did not match the run (which cluster ran out, the
+       clock offsets of the spares, the search bound, the cycles to a known
+       value from X).
+     - minor
+     - Corrected in the specification.
+     - review only
+   * - E7
+     - Nothing required a reset after shift mode, after which the first
+       packet could report flag 7 from shifted-in values.
+     - minor
+     - The interface requires a reset of at least 16 cycles after shift
+       mode.
+     - ``make t4eco-xcheck`` (a reset from X clears every new flop)

@@ -13,8 +13,8 @@ Liberty views. Port functions are in :doc:`interface`.
 
 The measured figures on this page come from the routed layout of release
 1.2, built by the record run of 7f984ea and again by the release commit,
-from the ECO layout of release 1.3 and from the four-tap layout of release
-1.4 where a section says so: its
+from the ECO layout of release 1.3, from the four-tap layout of release
+1.4 and from its ECO layout of release 1.5 where a section says so: its
 hand-off views, the flow's own logs, the sign-off's checks of the same
 layout, ``make idle-power`` and ``make workload-power``. Each section says which. The port
 budgets are the constraints', and the latency and the configuration are the
@@ -172,6 +172,82 @@ are named ``spare_<column>_<row>_<kind>_<index>``, the tie nets
 the chain lengths above and nothing else. The spares draw 0.10 mW at idle,
 almost all of it the spare flops' clock, and their leakage is under 1 uW at
 TT.
+
+Release 1.5: the set-applied flag
+=================================
+
+Release 1.5 is a metal-only ECO of ``req_engine_t4``. For the top, the only
+functional change is in the status packet: beat 0 bit 7 flags that new
+coefficients reached the output stream since the previous packet, at the
+first output beat of the first block computed with them (:doc:`interface`,
+section Status packets). The flag raises no packet of its own, so control
+software sees it in the next packet that an update, an error, an underrun
+or a status request sends. The update that completes a set always sends a
+packet before that set applies, so flag 0 and flag 7 of one set come in
+different packets, in that order.
+
+Nothing else that the top uses moves. The module name, ports, pins,
+outline, memories, supply grid, latency, segment time and port budgets are
+those of 1.4, and the LEF abstract of the ECO layout is the same as 1.4's
+byte for byte. The 1.5 views are in ``views/t4eco/`` (``make t4eco-views``,
+built from ``build/t4eco/handoff/`` by ``make t4eco-handoff``), next to the
+1.4 views in ``views/t4/``. Every arc of the Liberty views is within 0.9 ps
+of 1.4's at SS and FF, because the new wires load their neighbours a
+little, and the area is unchanged, since the change added no cell.
+
+Seven chains grow by one flop each, so their scan outputs change polarity
+where the length changes from even to odd, and a top's 1.4 patterns must be
+generated again from the 1.5 netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - 1.4 flops
+     - 2,030
+     - 2,030
+     - 2,030
+     - 2,030
+     - 2,030
+     - 2,030
+     - 2,030
+     - 2,031
+   * - 1.5 flops
+     - 2,030
+     - 2,031
+     - 2,031
+     - 2,031
+     - 2,031
+     - 2,031
+     - 2,031
+     - 2,032
+   * - 1.5 ``scan_out`` inverted
+     - no
+     - yes
+     - yes
+     - yes
+     - yes
+     - yes
+     - yes
+     - no
+
+Shift mode leaves the new flops with whatever the chains shifted in, as it
+does every register, so the engine must be reset for at least 16 cycles
+after shift mode before a status packet is used.
+
+Power does not move: 3.57 mW at idle and 58.53 mW on the workload from
+``make t4eco-idle-power`` and ``make t4eco-workload-power`` (TT, without the
+stated memory power), and 73.67 mW from the sign-off, all as in 1.4 within
+0.01 mW. The seven new flops were clocked as spares in 1.4 already, and the
+new logic switches only when a set applies.
 
 Outline and pins
 ================

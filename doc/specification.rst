@@ -1227,11 +1227,245 @@ netlists of the derivative, with its own mutant draw. Its six survivors are
 the engine's six statements, and the three proofs among theirs that build
 the adaptation unit run again at four taps (``make t4-formal``).
 
+Release 1.5: the set-applied flag as a metal-only ECO
+=====================================================
+
+A top that runs the four-tap engine must know when adapted coefficients
+reach the output stream, and flag 0 of a status packet only says that a set
+is complete. Release 1.5 adds event flag 7, set applied, to status beat 0 of
+``req_engine_t4`` (the rule is in :doc:`interface`, Status packets). The
+change is made in metal on the routed 1.4 database: the cells of 1.4 stay
+as they are and where they are, and the new logic takes spare cells that
+1.4 placed for this purpose. Releases 1.2, 1.3 and 1.4 are built as before,
+byte for byte, and the new level is ``req_engine_t4_eco``.
+
+Logic
+-----
+
+The tail switches its active set (``u_tail.active_set``) at the first pair of
+a segment whose set differs, five cycles before that block's first output
+beat. A clip reaches the status unit one cycle after its output beat, so the
+switch is delayed by six flops to arrive as the event of the same beat, and
+the event is the exclusive OR of the last two (``applied_delay[4]`` and
+``applied_delay[5]`` in ``req_status``). A level is delayed rather than the
+switch pulse, so a stopped tail clock can never repeat an event.
+
+The pending flag ``applied_pending`` collects events until a packet takes
+them. The status unit decides on a packet in cycle s - 2 and holds beat 0
+in ``status_data`` during s - 1, the cycle in which it reads its counters
+(``count_read``). The flag therefore collects through s - 2, is ORed into
+bit 7 of beat 0 on the way from ``status_data`` to the output register
+during s - 1, and restarts there from the event of s - 1. Events up to
+port cycle s - 3 thus join the packet and later ones the next, as for clips.
+The seven flops run on the free clock, because that is where the spare flops
+are clocked, and they are not behind the status unit's gate.
+
+The spare flop (``SDFHx1``) has no reset pin, so the reset enters through
+the data input: ``applied_pending`` loads 0 while the logic's reset is high.
+The delay flops have no reset. The tail's active set resets to 0 in the
+first cycle of the logic's reset, the six flops follow it within six
+cycles, and any event that the change makes arrives while the reset still
+holds the pending flag at 0, since the shortest reset holds the logic in
+reset for at least 16 cycles. From a start of X, the delay flops are known
+seven cycles into the logic's reset, and the pending flag one cycle in.
+
+In gates, with each register's value inverted on its scan flop's QN, as
+synthesis maps them, the change takes 16 spare cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Spare kind
+     - Function
+   * - ``applied_delay[0]`` to ``[5]``
+     - 6 ``SDFHx1``
+     - delay line; the first takes ``active_set`` from an inverter that the
+       tail already has, each later one the previous QN through an inverter
+   * - 5 inverters
+     - ``INVx2``
+     - between the delay flops
+   * - event
+     - ``XOR2x1``
+     - exclusive OR of the last two QN outputs
+   * - hold
+     - ``NOR2x1``
+     - the pending flag (QN) NOR ``count_read``
+   * - next pending
+     - ``AO22x1``
+     - (event AND not reset) OR (hold AND not reset), into the D pin
+   * - ``applied_pending``
+     - ``SDFHx1``
+     - pending flag
+   * - merge
+     - ``AO22x1``
+     - (status bit 7 QN AND not ``count_read``) OR (status bit 7 QN AND
+       pending QN); it replaces status bit 7 at the one gate of the output
+       mux that leads to ``u_tail.out_data[7]``
+
+The nets that the new gates read (``active_set`` inverted, ``count_read``
+in both polarities and the logic's reset) are found in the layout by their
+function over the registers, with random patterns, and the one with a pin
+nearest the new load is taken, so that each new branch is short.
+
+Spares
+------
+
+``scripts/spare_eco.py`` takes each gate from the nearest cluster that
+still has a free spare of its kind, looking from the gate's own place. The
+pending flop looks from the status unit's control flops (around x = 128 um),
+the logic from the flop that it drives and the merge from the gate that it
+feeds, each within 30 um (Manhattan), the reach of the spare-cell plan. The
+delay flops form a path: they take the free flops within 15 um of the line
+from ``active_set`` (x = 200 um) to the status unit, from a reach before
+its east end to a reach past its west end, in their order along the line.
+Where a kind runs out within reach, the stage stops and names the gate. On
+the 1.4 layout it takes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Centre (um)
+     - Spares taken
+   * - ``spare_6_2``
+     - 212, 65
+     - ``applied_delay[0]`` and ``[1]``, 1 inverter
+   * - ``spare_5_2``
+     - 174, 65
+     - ``applied_delay[2]`` and ``[3]``, 2 inverters
+   * - ``spare_4_2``
+     - 136, 65
+     - ``applied_pending``, ``applied_delay[4]``, 1 inverter, the XOR, the
+       NOR and both AO22
+   * - ``spare_3_2``
+     - 117, 65
+     - ``applied_delay[5]``, 1 inverter
+
+The delay line's hops between clusters are 34, 36, 22 and 19 um by
+half-perimeter, every other logic net is under 5 um, and the new loads on
+existing nets (``active_set``, ``count_read`` in both polarities, the
+reset, status bit 7) add branches of a few um to nets of up to 92 um. The
+scan links make the new flops' output nets longer, up to 169 um (below).
+
+Scan
+----
+
+Full scan stays full: each used flop joins a chain, its SE on the scan
+enable net of the nearest chained flop and its SI behind a chained flop
+whose output goes straight to the next scan input. The spare flops hang at
+the ends of the clock tree, and at FF their clocks arrive up to 34 ps after
+the flops near them. The first trial took the nearest flop as the one
+before and missed hold on two new links by up to 7.6 ps, and a second one,
+which allowed a flop 10 ps early, still missed by up to 7.6 ps on links of
+2 to 4 um, because the derates count the skew about twice. The stage
+therefore takes the nearest flop, within 80 um, whose clock arrives no
+earlier than the new flop's at FF, read from the 1.4 parasitics since no
+clock net changes, or else the latest one there, and it prefers a chain
+that has no new flop yet. Each of seven chains then takes one flop: they
+hold 2,030 to 2,032 flops, against 2,030 and 2,031 in 1.4.
+
+A chain's output is inverted when it holds an odd number of flops, since
+the kit's scan flops have only QN. Chains 1 to 6 change parity, so a top's
+1.4 patterns must be generated again from the 1.5 netlist (the integration
+notes give the lengths). The new links run up to 80 um to their anchors,
+which makes the used flops' output nets 22 to 169 um long. They shift at
+100 MHz, and the sign-off's slew and capacitance checks cover them.
+
+Shift mode leaves the new flops with what the chains shifted in, like every
+other register, so the engine must be reset after shift mode before flag 7
+is valid (interface, Reset).
+
+Routing and timing
+------------------
+
+The stage reconnects the pins, takes the wires off every net whose pins
+changed, and routes those nets again incrementally: the 21 nets of the
+plan, the scan enable nets and scan links that gain or lose a pin, and the
+tie nets of the used spares, at most 50 nets (42 on the 1.4 layout, of
+which the sign-off finds 41 with new wires). No
+cell is added, removed, moved or resized, and the fill stays. The stage then
+times every path into the used flops, out of them and through the merge at
+each corner, and stops if one holds less than the ECO's margin of 2 ps.
+The new paths are short against the period (routed, functional mode, from
+the stage's own timing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Setup SS (ps)
+     - Hold SS (ps)
+     - Setup FF (ps)
+     - Hold FF (ps)
+   * - status bit 7 through the merge to ``out_data[7]``
+     - +305.0
+     - +145.6
+     - +619.7
+     - +60.0
+   * - into the used flops (D and SI), ``active_set`` to
+       ``applied_delay[0]`` included
+     - +518.6
+     - +35.9
+     - +732.5
+     - +8.7
+   * - out of the used flops
+     - +609.6
+     - +52.7
+     - +784.4
+     - +20.3
+
+The thinnest is ``active_set`` into ``applied_delay[0]`` at FF: the tail's
+flop sits on a gated branch whose clock arrives about 30 ps before the
+spare's.
+In shift mode, timed with the scan flops' SE pins held high as the sign-off
+times that mode, the paths into the used flops hold +45.5 ps at SS and
++17.8 ps at FF, those out of them +52.7 and +20.3 ps, and every new path has
+more than 9.6 ns of setup. The sign-off times every path in both modes at SS
+and FF.
+
+Verification of release 1.5
+---------------------------
+
+The model gives flag 7 (``set_applied_flag`` in ``model/engine.py``), and
+``tests/cases/generate.py --release 1.5 --taps 4`` writes every case with it.
+Its ``set_applied`` case starts with the four switches of ``tail_moves`` and
+adds a switch whose first beats are lost in a reset, the first switch after
+a reset in a beat that clips and with a status request in the same cycle, a
+switch just after an underrun packet, a switch in the first block after a
+segment aborted before its first block, a reset with the flag pending and a
+reset in mid-packet. ``t4eco/tb.patch`` makes the bench check flag 7 of
+every packet against the vectors in a message of its own. On the 1.4 RTL
+and on the routed 1.4 netlist the run fails at the first packet that
+reports a switch (``make check-t4eco-bench-fails`` and
+``check-t4eco-bench-fails-netlist``), and six hand mutants of the new logic
+each fail it (``make check-t4eco-mutants``).
+
+A set applies at the first of a block's 16 data beats, and a packet never
+overlaps data beats, so at the ports an event is never within s - 15 to
+s + 3 of a packet, and two sets never apply between two packets. The status
+unit's own bench (``tests/unit/status/applied_tb.sv``, ``make
+check-status-applied``) drives ``req_status`` alone and puts an event in
+each cycle from s - 6 to s + 5 of a packet, two between packets, one during
+a packet, one with a clip and several around resets. A copy whose pending
+flag clears a cycle late passes the top-level bench, since no event comes
+that close to a packet there, and fails this one at the event in s - 2.
+
+The equivalence of the ECO layout is proved against the 1.4 synthesis with
+the patch's register cones copied in from the synthesis of the patched RTL
+(``make t4eco-reference``). The synthesis of the whole patched RTL builds
+the multipliers of the adaptation unit and the forward transform
+differently, and a proof of the layout against it left 85 of their product
+registers undecided. The random-pattern check of ``make t4eco-check-edits``
+compares the layout with that whole synthesis at every register.
+
 Levels
 ======
 
 Each design is flat, with no hardened partition, so each levels check has
-nothing to judge. There are three sign-off configurations, one a level:
+nothing to judge. There are four sign-off configurations, one a level:
 ``signoff/req_engine.toml`` for the engine of release 1.2,
-``signoff/req_engine_eco.toml`` for its ECO of release 1.3, and
-``signoff/req_engine_t4.toml`` for the four-tap derivative of release 1.4.
+``signoff/req_engine_eco.toml`` for its ECO of release 1.3,
+``signoff/req_engine_t4.toml`` for the four-tap derivative of release 1.4,
+and ``signoff/req_engine_t4_eco.toml`` for its metal-only ECO of release
+1.5.

@@ -221,14 +221,15 @@ $(HANDOFF_WORK)/pass: $(HANDOFF_FILES) flow/handoff_check.tcl
 
 # Every view and check; the slack is compared with the sign-off run in
 # HANDOFF_SIGNOFF each time, since that run may be newer than the views.
-# On the 1.2 layout it goes on to the views of the ECO layout of 1.3 and of
-# the four-tap derivative.
+# On the 1.2 layout it goes on to the views of the ECO layout of 1.3, of the
+# four-tap derivative and of its ECO layout of 1.5.
 handoff: $(HANDOFF_WORK)/pass $(HANDOFF_SLACK_LOGS) $(HANDOFF)/port_timing.rst
 	python3 scripts/timing_correlation.py $(HANDOFF_SIGNOFF) $(HANDOFF_SLACK_LOGS) --table $(HANDOFF_WORK)/slack.rst
 	$(MAKE) --no-print-directory check-handoff-fails
 	@echo "hand-off views in $(HANDOFF)"
 	$(if $(DERIVATIVE),,$(if $(filter $(FLOW_RESULTS),$(ROUTED_RESULTS)),$(MAKE) --no-print-directory eco-handoff))
 	$(if $(DERIVATIVE),,$(if $(filter $(FLOW_RESULTS),$(ROUTED_RESULTS)),$(MAKE) --no-print-directory t4-handoff))
+	$(if $(DERIVATIVE),,$(if $(filter $(FLOW_RESULTS),$(ROUTED_RESULTS)),$(MAKE) --no-print-directory t4eco-handoff))
 
 # Each hand-off check must fail on a bad case: an SDC that sources the
 # sign-off's procedures, a doctored sign-off run (of function only), the SS

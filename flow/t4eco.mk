@@ -5,7 +5,7 @@
 .PHONY: t4eco-sources t4eco-early t4eco-synth t4eco-reference t4eco-edits t4eco-layout t4eco-gds t4eco-design t4eco-check-edits \
   t4eco-check-clock-tree t4eco-check-floorplan t4eco-check-vt t4eco-check-gating-timing t4eco-check-scan t4eco-xcheck \
   t4eco-gating t4eco-check-spares t4eco-check-correlation t4eco-handoff-views t4eco-views t4eco-handoff \
-  t4eco-idle-power t4eco-workload-power t4eco-signoff
+  t4eco-idle-power t4eco-workload-power t4eco-picture t4eco-signoff
 
 ifndef DERIVATIVE
 
@@ -249,6 +249,13 @@ t4eco-idle-power: $(T4ECO_RESULTS)/6_final.gds
 
 t4eco-workload-power: $(T4ECO_RESULTS)/6_final.gds
 	$(T4ECO_VIEWS_MAKE) workload-power
+
+# Layout picture with the used spares marked
+t4eco-picture:
+	@test -f $(T4ECO_DEF) || { echo "$(T4ECO_DEF) is missing: make t4eco-gds first"; exit 1; }
+	python3 scripts/layout_picture.py --def $(T4ECO_DEF) $(addprefix --lef ,$(PICTURE_LEFS)) --commit $(PICTURE_COMMIT) \
+	  --stage "metal-only ECO of release 1.5, routed" --mark-spares --used-spares $(T4ECO)/edits.tcl \
+	  --out doc/images/routed_t4eco.png
 
 # Whole sign-off of the ECO level, with the own checks
 t4eco-signoff: t4eco-gds t4eco-reference t4eco-check-edits t4eco-check-clock-tree t4eco-check-gating-timing t4eco-check-scan \

@@ -447,3 +447,17 @@ adjusted capacity, which detailed routing resolved with no violation.
      - 55.1%; 55.1%; 55.4%
      - 8.3%; 8.3%; 9.2%
      - ``release_1_4.rst`` (0b1133f)
+   * - eco_set_applied
+     - 4
+     - metal-only ECO of the routed 1.4 database through 16 spare cells, to
+       GDS; whole sign-off with --record (SIGNOFF PASS, 30 passed)
+     - 72,579 (none added)
+     - 32,896
+     - +41.9
+     - 0.00
+     - +6.1 at FF
+     - 0
+     - 0
+     - 55.4%
+     - 9.2%
+     - ``eco_set_applied.rst`` (0ae18e0)

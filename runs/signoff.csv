@@ -47,3 +47,19 @@ req_engine_t4,setup_slack_ns,0.04189
 req_engine_t4,synth_cells,64903
 req_engine_t4,timed_endpoints,66562
 req_engine_t4,wire_length_um,469084
+req_engine_t4_eco,bench_adapt_cycles,15677
+req_engine_t4_eco,bench_latency_cycles,135
+req_engine_t4_eco,bench_segment_cycles,2117
+req_engine_t4_eco,cell_area_um2,12060.8
+req_engine_t4_eco,core_area_um2,32896.1
+req_engine_t4_eco,die_area_um2,33731.9
+req_engine_t4_eco,excepted_endpoints,8
+req_engine_t4_eco,exceptions,6
+req_engine_t4_eco,hold_slack_ns,0.006088
+req_engine_t4_eco,max_delays_ns,1
+req_engine_t4_eco,period_ns,1
+req_engine_t4_eco,power_mw,73.6696
+req_engine_t4_eco,setup_slack_ns,0.041889
+req_engine_t4_eco,synth_cells,64921
+req_engine_t4_eco,timed_endpoints,66590
+req_engine_t4_eco,wire_length_um,469846

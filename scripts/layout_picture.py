@@ -303,7 +303,7 @@ def component_names(def_path):
     return names
 
 
-def draw(def_path, lef_paths, png_path, commit, stage, start_path=None, mark_spares=False):
+def draw(def_path, lef_paths, png_path, commit, stage, start_path=None, mark_spares=False, used=None):
     sizes = read_sizes(lef_paths)
     design, die, cells, ports, nets = read_layout(def_path, sizes)
     units = spread_units(cells, nets)
@@ -317,6 +317,7 @@ def draw(def_path, lef_paths, png_path, commit, stage, start_path=None, mark_spa
     tag = picture.layer(0xFFFFFF, MACRO_FRAME, 1)
     added_layer = picture.layer(ADDED)
     spare_layer = picture.layer(SPARE)
+    used_layer = picture.layer(ADDED)
     ink = picture.layer(INK)
 
     # Die and cells
@@ -340,10 +341,16 @@ def draw(def_path, lef_paths, png_path, commit, stage, start_path=None, mark_spa
             picture.box(added_layer, box.enlarged(ADDED_MARGIN, ADDED_MARGIN))
             counts["added"] += 1
         if mark_spares and name.startswith("spare_"):
-            picture.box(spare_layer, box.enlarged(ADDED_MARGIN, ADDED_MARGIN))
+            if used and name in used:
+                picture.box(used_layer, box.enlarged(2 * ADDED_MARGIN, 2 * ADDED_MARGIN))
+            else:
+                picture.box(spare_layer, box.enlarged(ADDED_MARGIN, ADDED_MARGIN))
             counts["spare"] += 1
+            counts["used"] += 1 if used and name in used else 0
     if mark_spares and not counts["spare"]:
         raise Failure(f"{def_path} has no spare cells")
+    if used and counts["used"] != len(used):
+        raise Failure(f"{def_path} has {counts['used']} of the {len(used)} used spares")
 
     # Unit names where each unit is densest
     for unit, centres in spots.items():
@@ -398,7 +405,10 @@ def draw(def_path, lef_paths, png_path, commit, stage, start_path=None, mark_spa
     legend.append(("no unit: clock tree, repair and hold buffers, taps, fill", neutral))
     if start is not None:
         legend.append((f"added by the ECO ({counts['added']} cells)", added_layer))
-    if mark_spares:
+    if mark_spares and used:
+        legend.append((f"spare cells used by the metal-only ECO ({counts['used']} cells)", used_layer))
+        legend.append((f"other spare cells and their ties ({counts['spare'] - counts['used']} cells)", spare_layer))
+    elif mark_spares:
         legend.append((f"spare cells and their ties ({counts['spare']} cells)", spare_layer))
     for label, layer in legend:
         picture.box(layer, db.DBox(x, y - 0.3, x + TEXT, y + TEXT - 0.3))
@@ -419,14 +429,24 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--mark-added", dest="start_path", help="start DEF of an ECO: cells it lacks are marked")
     parser.add_argument("--mark-spares", action="store_true", help="mark the spare cells (spare_*)")
+    parser.add_argument("--used-spares", help="edits of a metal-only ECO: the spares they name are marked as used")
     arguments = parser.parse_args()
+    used = None
+    if arguments.used_spares:
+        if not os.path.isfile(arguments.used_spares):
+            print(f"picture: {arguments.used_spares} is missing", file=sys.stderr)
+            return 1
+        used = set(re.findall(r"\b(spare_\d+_\d+_[a-z0-9]+_\d+)\b", open(arguments.used_spares).read()))
+        if not used:
+            print(f"picture: {arguments.used_spares} names no spare cell", file=sys.stderr)
+            return 1
 
     try:
         for path in [arguments.def_path] + arguments.lef + ([arguments.start_path] if arguments.start_path else []):
             if not os.path.isfile(path):
                 raise Failure(f"{path} is missing")
         counts, macros = draw(arguments.def_path, arguments.lef, arguments.out, arguments.commit, arguments.stage,
-                              arguments.start_path, arguments.mark_spares)
+                              arguments.start_path, arguments.mark_spares, used)
     except Failure as failure:
         print(f"picture: {failure}", file=sys.stderr)
         return 1
@@ -438,6 +458,8 @@ def main():
         print(f"{'added':12} {counts['added']:7} cells")
     if arguments.mark_spares:
         print(f"{'spare':12} {counts['spare']:7} cells")
+    if used:
+        print(f"{'used spare':12} {counts['used']:7} cells")
     if counts["unassigned"]:
         print(f"{'unassigned':12} {counts['unassigned']:7} cells (no named neighbour)")
     for name, box, unit in macros:
