@@ -461,3 +461,17 @@ adjusted capacity, which detailed routing resolved with no violation.
      - 55.4%
      - 9.2%
      - ``eco_set_applied.rst`` (0ae18e0)
+   * - release_1_5
+     - 2 and 4
+     - four levels, whole sign-offs with --release (SIGNOFF PASS at all
+       four, nothing open), then the hand-off views
+     - 66,798; 66,857; 72,579; 72,579
+     - 30,717; 30,717; 32,896; 32,896
+     - +39.3; +39.3; +41.9; +41.9
+     - 0.00
+     - +6.3; +6.3; +6.1; +6.1 at FF
+     - 0
+     - 0
+     - 55.1%; 55.1%; 55.4%; 55.4%
+     - 8.3%; 8.3%; 9.2%; 9.2%
+     - ``release_1_5.rst`` (9b93f78)
