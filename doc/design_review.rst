@@ -531,3 +531,92 @@ scan and the plan's own figures.
      - The interface requires a reset of at least 16 cycles after shift
        mode.
      - ``make t4eco-xcheck`` (a reset from X clears every new flop)
+
+The plan of the 1.1 GHz grade (specification, section Release 1.6: the 1.1
+GHz grade) was read by a reader with no part in it, with the requirements,
+the grade's limits and constraints, the layout settings and the routed 1.5
+layout, before the grade's scripts were run or any RTL changed. The reader
+timed the 1.5 layout at 909 ps with cells swapped to SLVT in place, and
+worked each failing class with its fix, the SLVT count, hold at FF after the
+swaps, the bank load and the block-stage enables, the error return, the gate
+enables, shift mode and the scan pins, and the spare flops. Every class
+closed, with a worst slack of +10.2 ps after 2,385 swaps (12.5% SLVT), and
+hold, the bank load, the error return, the gate enables and shift mode held.
+The faults were in the plan's figures and reasoning.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The plan said SLVT swaps leave the short paths alone. SLVT flops
+       shorten every path they launch: after the swaps, 951 hold endpoints
+       at FF lose more than 0.5 ps, and the scan link
+       ``u_adapt.u_multiply.ii[23]`` to ``ii[28]`` drops from 24.0 to
+       15.1 ps.
+     - minor
+     - The plan states it; the hold repair after the tree and in the
+       routed ECO covers it, and the run record gives the hold of links out
+       of SLVT flops.
+     - ``runs/speed_grade_1100.rst``, sign-off ``slack`` at FF
+   * - F2
+     - The plan's count of LVT cells near failing (3,513, 6,902 and 10,817)
+       did not reproduce, and its 24.1% was counted on another layout, so
+       it was not a bound. Measured: 1,946 distinct LVT cells on the worst
+       paths, 2,385 swaps to +10 ps (12.5%), 13.3% from synthesis at 909
+       ps.
+     - minor
+     - The plan gives the measured figures and expects 13 to 16%.
+     - ``make grade-check-vt`` on the placed and routed layout
+   * - F3
+     - The per-cell budget was 31 ps; it is (855 - 95.7) / 28 = 27.1 ps, and
+       the 8 ps skew term is the worst path's only.
+     - minor
+     - Corrected in the plan.
+     - review only
+   * - F4
+     - The tail example was not the class's worst path
+       (``product_first[18]``, -38.8 to +42.5 ps with 18 cells swapped).
+     - minor
+     - Corrected in the plan.
+     - review only
+   * - F5
+     - A larger launch flop gains little (0 to 14 ps, under 0.5 ps in 12 of
+       15 classes), and the NLMS multiplier's worst path reaches only
+       -0.1 ps with its own LVT cells swapped, with no RTL fallback in the
+       plan.
+     - minor
+     - Vt over whole cones; the partial-product split of ``req_cmul`` is the
+       fallback for the NLMS multiplier, the transform twiddles and the bin
+       stage.
+     - placement trials in ``runs/speed_grade_1100.rst``
+   * - F6
+     - The error-return budget left out the derate on the clock latency:
+       296 ps are left from the pin to the flop, not 313.
+     - minor
+     - Corrected in the plan.
+     - sign-off ``slack`` (port paths)
+   * - F7
+     - The plan said no port path fails; ``in_data`` to
+       ``u_intake.cfg_offset[6]`` fails by 2.7 ps.
+     - minor
+     - Named in the plan; fixed by Vt (+44.7 ps in place).
+     - sign-off ``slack`` (port paths)
+   * - F8
+     - Both grades keep the name ``req_engine_t4``, so one chip cannot hold
+       both, and a top's netlist cannot show which views it was timed with.
+     - minor
+     - One grade per chip is stated in the plan and the integration notes;
+       the 1.1 GHz grade meets the 1.0 GHz timing too.
+     - integration notes
+   * - F9
+     - The grade would reuse the shift constraints, which bound the reset's
+       release by 1,000 ps, one period of the 1.0 GHz clock.
+     - minor
+     - The grade has shift constraints of its own with 909 ps.
+     - sign-off ``sdc`` and ``slack`` in mode ``shift``

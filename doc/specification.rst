@@ -1459,6 +1459,253 @@ differently, and a proof of the layout against it left 85 of their product
 registers undecided. The random-pattern check of ``make t4eco-check-edits``
 compares the layout with that whole synthesis at every register.
 
+Release 1.6: the 1.1 GHz grade
+==============================
+
+A top that runs its ADCs at 61.6 GS/s instead of 56 needs the four-tap
+engine at 1.1 GHz. Release 1.6 adds that speed grade, level
+``req_engine_t4_1100``, with the cycle behaviour of release 1.5: latency 135
+cycles, segment time 2,117 cycles and adaptation time 15,677 cycles, on the
+same vectors. Only the functional clock is faster (909 ps). The port
+budgets stay absolute (450 ps in and out, 550 ps on the error return),
+because the top's launching flops and wires do not get faster, so the whole
+gain is taken inside the block. Shift mode stays at 100 MHz.
+
+The grade is a new layout from synthesis of the 1.5 function, with flag 7
+in the RTL (``t4eco/rtl.patch``) and not in spare cells. It keeps the 1.4
+outline, pins and pin order, so that a top can place either grade in the
+same slot, and it carries the spare cells of 1.4. The top module keeps the
+name ``req_engine_t4``: the grades differ only in their views, and a top
+chooses one by its LEF, Liberty and GDS, with no change to its netlist.
+One chip therefore holds one grade of the four-tap engine, never both. That
+costs nothing, since the 1.1 GHz grade also meets every timing of the 1.0
+GHz one.
+Releases 1.2 to 1.5 are built as before, byte for byte.
+
+Timing of the 1.5 layout at 909 ps
+----------------------------------
+
+We timed the routed 1.5 layout, as it stands, with the grade's functional
+constraints (``constraints/req_engine_t4_1100_func.sdc``, the 1.5
+constraints with a 909 ps period) on its SS parasitics (``make
+grade-classes-t4eco``, ``scripts/path_classes.tcl``). Setup misses by
+49.2 ps at 353 endpoints. Every failing path but one runs inside one unit,
+from register to register, and each is a one-cycle arithmetic stage of 20 to
+31 cells. The one port path that fails is the intake's configuration load
+(last row). No output, error-return, clock gate enable, bin bank load or
+memory path fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class
+     - Failing endpoints
+     - Worst slack (ps)
+     - Cells on the worst path
+   * - ``fwd_fft`` stage-3 constant products (``product_re``, ``product_im``)
+     - 8
+     - -49.2
+     - 28
+   * - ``bin_stage`` bin multiplies (``u_multiply0``, ``u_multiply1``)
+     - 38
+     - -41.7
+     - 25
+   * - ``tail`` products (8 x 12)
+     - 31
+     - -38.8
+     - 24
+   * - ``inv_fft`` butterflies and rounding
+     - 10
+     - -37.5
+     - 26
+   * - ``adapt`` NLMS multiplier (``u_multiply``)
+     - 41
+     - -35.9
+     - 25
+   * - ``inv_fft`` twiddle multipliers
+     - 56
+     - -34.3
+     - 25
+   * - ``fwd_fft`` twiddle multipliers
+     - 41
+     - -34.0
+     - 22
+   * - ``bin_stage`` split and merge twiddle products
+     - 58
+     - -33.2
+     - 25
+   * - ``bin_stage`` split and merge sums
+     - 8
+     - -29.9
+     - 22
+   * - ``adapt`` transform multiplier (``u_fft.u_multiply``)
+     - 48
+     - -28.3
+     - 25
+   * - ``tail`` sums
+     - 3
+     - -19.6
+     - 26
+   * - ``adapt`` NLMS power compare
+     - 4
+     - -16.9
+     - 24
+   * - ``fwd_fft`` butterflies and rounding
+     - 6
+     - -14.4
+     - 22
+   * - ``intake`` configuration load from ``in_data``
+     - 1
+     - -2.7
+     - 10
+
+The worst path shows the budget. It launches at 269.6 ps of clock arrival,
+and the capture flop's clock arrives 36.5 ps earlier, of which reconvergence
+pessimism gives back 28.8 ps. The launch flop (an LVT ``SDFHx2`` driving
+nine loads) takes 95.7 ps, and 28 cells, 19 of them LVT, take 808.4 ps. A
+register-to-register stage therefore has 909 - 30 (uncertainty) - 16
+(setup) - 8 (this path's skew) = 855 ps for the launch flop and its logic at
+SS, with 5% late derate on both, which is (855 - 95.7) / 28 = 27.1 ps a cell.
+The path's cells average 28.9 ps, so they must get about 6% faster. About two thirds of the cells on these paths are LVT. With the
+19 LVT cells of the worst path swapped to their SLVT versions in place, the
+path meets with 28.7 ps to spare (+78 ps), and the same swap takes the worst
+tail product (``product_first[18]``) from -38.8 to +42.5 ps (18 cells). The
+classes therefore close by Vt, with no change to the logic, if the cells
+that need it can take SLVT within the cap. The NLMS multiplier has the
+least headroom: its worst path reaches only -0.1 ps with its own 12 LVT
+cells swapped, and closes once the LVT cells of its neighbouring paths are
+swapped too.
+
+Plan
+----
+
+Each class is fixed at its cause, which is the delay of its cells, and
+the fix is the same for all of them.
+
+Synthesis
+  The 1.5 RTL is synthesized with the grade's constraints, so the mapper
+  builds the products and adds for 909 ps and takes SLVT cells where they
+  are needed, as it did at 1.0 GHz (``SYNTH_VTS`` stays LVT and SLVT).
+
+Vt
+  Every unit's data path may take SLVT in synthesis and repair, the flops
+  included, over whole cones rather than one path at a time. Clock buffers
+  stay SLVT and the memories, taps and ties as they are. On the 1.5 layout
+  at 909 ps, the worst paths to the failing endpoints hold 1,946 distinct
+  LVT cells, and swapping in rounds until every endpoint has the repair's
+  10 ps of margin takes 2,385 swaps, which would raise the SLVT share from
+  9.2% (6,708 of 72,579 cells) to 12.5%. Synthesis of the 1.5 RTL at 909
+  ps maps 8,687 SLVT cells of 65,090 (13.3%), against 8,436 at 1.0 GHz. We
+  therefore expect 13 to 16% after repair, well under the 28% cap.
+
+Sizing
+  The repair after the clock tree sizes the cells of each path that has
+  less than its 10 ps setup margin, as in 1.4. Larger launch flops gain
+  little: an SDFHx4 SLVT launch flop gains 0 to 14 ps over the 15 classes,
+  and under 0.5 ps in 12 of them.
+
+Unit regions
+  Unchanged. The failing paths stay within one unit, and the unit regions
+  and the floorplan of 1.4 keep each unit's multipliers together.
+
+Clock tree
+  Built as in 1.4, with no useful skew: the tree builder keeps its skew
+  bound and the repair does not move clock arrivals. The 1.5 tree had
+  322.0 ps of insertion and 48.3 ps of skew at SS, within the 350 ps and
+  80 ps of the clock check.
+
+RTL
+  No change is planned. RTL may be retimed within a pipeline stage or
+  rebalanced between stages, never by a cycle more, and each change goes
+  in ``t4_1100/rtl.patch``, which ``make`` applies after ``t4eco/``, with
+  the report line that calls for it. If a class still fails at placement
+  after Vt and sizing, its candidates are: in the complex multipliers
+  (``req_cmul``, which the NLMS multiplier, the transform twiddles and the
+  bin stage use), each partial product split at the middle of its second
+  operand, with the halves added in the combine stage ahead of its adder;
+  in the stage-3 constant product, the select between the diagonal product
+  and the bare term moved into the ``combined`` register's stage; in the
+  tail products, the same split as in the complex multipliers.
+
+Other paths at 909 ps
+---------------------
+
+Shadow-coefficient load
+  The bank swap stays a one-cycle load through the gated clocks of
+  ``u_bin_stage.u_bank``, from replicated swap flops near the bin stage.
+  On the 1.5 layout at 909 ps the loads of the active bank have 259 ps of
+  setup slack, and the bin stage's gate enables 478 ps. The block-stage
+  enables and the swap gates sit in the bin stage's region, far from the
+  south-west clock entry, and the tree balances them with the rest.
+
+Error return
+  ``err_*`` arrive 550 ps after the mean clock arrival, which leaves
+  909 - 550 - 30 = 329 ps inside. The late derate on the reference
+  latency and the early derate on the capture flop's clock take 16 ps of
+  that, and setup another 16.5 ps, so 296 ps are left from the pin to the
+  flop. On the 1.5 layout the port buffer and the four hold buffers that
+  hold at FF needs take 219 ps, and the worst error flop has 77 ps of
+  setup slack. The port
+  flops stay at the north edge beside the pins, and the hold repair keeps
+  its port uncertainty of 18 ps.
+
+Intake and output
+  The worst intake path, ``in_data`` to ``u_intake.cfg_offset``, misses by
+  2.7 ps through ten cells and is fixed by sizing. Outputs leave from flops
+  with 192 ps of slack at 909 ps, ``in_ready`` with 242 ps.
+
+Clock gate enables
+  The enables are timed against each gate's clock by ``make
+  grade-check-gating-timing``. At 909 ps on the 1.5 layout the worst
+  setup slack is 344 ps, at the write gate of delay line 2.
+
+Hold at FF
+  1.5 holds with 6.1 ps at FF. An SLVT flop also shortens every path that
+  it launches, its scan link included: with the swaps above, 951 hold
+  endpoints at FF lose more than 0.5 ps, and scan links between swapped
+  product flops lose up to 9 ps (``u_adapt.u_multiply.ii[23]`` to
+  ``ii[28]``, from 24.0 to 15.1 ps). The worst hold at FF stays at 6.1 ps on
+  that layout. The hold repair after the tree and after routing works with
+  the margins of 1.4 (6 ps before routing, 2 ps in the routed ECO, 26 ps
+  for memory inputs, 18 ps for port registers), and the run record gives
+  the hold of the links out of SLVT flops.
+
+Shift mode
+  Unchanged: 10 ns and the same chain rules. The grade's shift constraints
+  (``constraints/req_engine_t4_1100_shift.sdc``) differ from the engine's
+  only in the bound on the reset's release, one period of the grade's
+  functional clock (909 ps).
+
+Spare cells
+  The 40 clusters of 1.4 (680 cells) are placed by ``flow/spare_cells.tcl``
+  as before. The spare flops stay on the free clock, as in 1.4 and 1.5.
+
+Pins
+  The grade places its pins from the abstract of release 1.5
+  (``views/t4eco/req_engine_t4.lef``, which is the 1.4 abstract byte for
+  byte) through ``flow/frozen_pins_t4.tcl``, generated by
+  ``scripts/frozen_pins.py``. The scan chains are stitched by location as
+  in 1.4, and their ends are joined to the fixed scan pins.
+
+IR drop
+  The static analysis charges 1.65 mW to each 128x64 and 256x64 memory and
+  2.75 mW to each 256x128, 10% more than at 1.0 GHz. The logic draws about
+  10% more dynamic power and SLVT leaks more, so from the 0.77% of 1.5 we
+  expect about 0.9% on the worst rail against the 2% limit.
+
+Power
+  1.5 draws 73.67 mW on the workload and 3.57 mW at idle. At 1.1 GHz the
+  dynamic part grows by the clock, about 81 mW on the workload, and the
+  extra SLVT cells add leakage, which shows most at idle. The energy per
+  segment stays about the same, since the segment takes the same cycles.
+
+Verification
+  The grade runs the 1.5 testbench (``t4eco/tb.patch``, locked) on the 1.5
+  vectors, on the RTL and the routed netlist, and the sign-off checks
+  latency, segment and adaptation time in cycles. Equivalence runs against
+  the grade's own synthesis of the whole patched RTL, which is the next
+  trial of the 85 product registers that stayed undecided in 1.5.
+
 Levels
 ======
 
