@@ -210,6 +210,7 @@ include flow/hold.mk
 include flow/eco.mk
 include flow/derivative.mk
 include flow/t4eco.mk
+include flow/grade.mk
 
 # Whole sign-off on the routed layout, with the own checks that it leaves out
 # and the flow's timing against it, then the same for the ECO of release 1.3

@@ -12,7 +12,7 @@ HANDOFF_SIGNOFF ?= $(BUILD)/signoff/full
 
 # Constraints of each mode, and the ports that a mode holds constant
 HANDOFF_MODE_SDC_func  := $(FUNC_SDC)
-HANDOFF_MODE_SDC_shift := constraints/req_engine_shift.sdc
+HANDOFF_MODE_SDC_shift := $(SHIFT_SDC)
 HANDOFF_HELD_func  :=
 HANDOFF_HELD_shift := scan_en
 

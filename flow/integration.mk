@@ -19,13 +19,14 @@ pin-table: $(PIN_TABLE)
 IDLE_DIR := $(BUILD)/idle
 IDLE_BENCH ?= tests/power/idle_power_tb.sv
 IDLE_SOURCES := $(IDLE_BENCH) $(foreach m,$(MEMORY_LIBS),models/$(basename $(notdir $(m))).v)
+POWER_PERIOD_NS ?= 1.0
 
 ifdef idle_simulation
 $(IDLE_DIR)/idle.vcd: $(HANDOFF_WORK)/routed.sha $(IDLE_SOURCES) $(SCAN_DIR)/cells.f
 	mkdir -p $(IDLE_DIR)
 	rm -f $@
 	printf '%s\n' -f $(abspath $(SCAN_DIR))/cells.f $(abspath $(IDLE_SOURCES) $(ROUTED_RESULTS)/6_final.v) > $(IDLE_DIR)/idle.f
-	$(call idle_simulation,$(IDLE_DIR)/idle.f,+vcd=$@,$(IDLE_DIR)/simulation.log); \
+	$(call idle_simulation,$(IDLE_DIR)/idle.f,+vcd=$@ +period_ns=$(POWER_PERIOD_NS),$(IDLE_DIR)/simulation.log); \
 	  status=$$?; grep -hi "idle window\|error" $(IDLE_DIR)/simulation.log; test $$status -eq 0 -a -s $@
 else
 $(IDLE_DIR)/idle.vcd:
@@ -40,7 +41,7 @@ idle_libs = $(foreach vt,$(SYNTH_VTS),$(foreach group,INVBUF SIMPLE AO OA SEQ,\
 $(IDLE_DIR)/power.log: $(IDLE_DIR)/idle.vcd scripts/activity_power.tcl scripts/power_units.py
 	POWER_NETLIST=$(ROUTED_RESULTS)/6_final.v POWER_SPEF=$(ROUTED_RESULTS)/6_final.spef POWER_ACTIVITY=$< \
 	  POWER_SCOPE=idle_power_tb/dut POWER_TOP=$(TOP) POWER_LIBS="$(idle_libs)" POWER_INSTANCES=$(IDLE_DIR)/instances.txt \
-	  POWER_TITLE="idle power" sta -exit -no_splash scripts/activity_power.tcl > $@.partial 2>&1; \
+	  POWER_TITLE="idle power" POWER_PERIOD_NS=$(POWER_PERIOD_NS) sta -exit -no_splash scripts/activity_power.tcl > $@.partial 2>&1; \
 	  status=$$?; grep -h "^idle power\|^FAIL" $@.partial; test $$status -eq 0
 	python3 scripts/power_units.py $(IDLE_DIR)/instances.txt --def $(ROUTED_RESULTS)/6_final.def --memories $(POWER_MEMORIES) --title "idle power" \
 	  > $(IDLE_DIR)/units.txt
@@ -74,7 +75,7 @@ endif
 $(WORKLOAD_DIR)/power.log: $(WORKLOAD_DIR)/activity.saif scripts/activity_power.tcl scripts/power_units.py
 	POWER_NETLIST=$(ROUTED_RESULTS)/6_final.v POWER_SPEF=$(ROUTED_RESULTS)/6_final.spef POWER_ACTIVITY=$< \
 	  POWER_SCOPE=req_engine_tb/dut POWER_TOP=$(TOP) POWER_LIBS="$(idle_libs)" POWER_INSTANCES=$(WORKLOAD_DIR)/instances.txt \
-	  POWER_TITLE="workload power" sta -exit -no_splash scripts/activity_power.tcl > $@.partial 2>&1; \
+	  POWER_TITLE="workload power" POWER_PERIOD_NS=$(POWER_PERIOD_NS) sta -exit -no_splash scripts/activity_power.tcl > $@.partial 2>&1; \
 	  status=$$?; grep -h "^workload power\|^FAIL" $@.partial; test $$status -eq 0
 	python3 scripts/power_units.py $(WORKLOAD_DIR)/instances.txt --def $(ROUTED_RESULTS)/6_final.def --memories $(POWER_MEMORIES) --title "workload power" \
 	  > $(WORKLOAD_DIR)/units.txt

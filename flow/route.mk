@@ -186,7 +186,7 @@ $(CORRELATION_DIR)/%.log: $(FLOW_RESULTS)/6_final.def scripts/timing_correlation
 	@mkdir -p $(CORRELATION_DIR)
 	CORRELATION_MODE=$(firstword $(subst _, ,$*)) CORRELATION_LIBS="$(call correlation_libs,$(lastword $(subst _, ,$*)))" \
 	  CORRELATION_ODB=$(FLOW_RESULTS)/6_final.odb CORRELATION_SPEF=$(FLOW_RESULTS)/6_final.spef \
-	  CORRELATION_SDC=constraints/req_engine_$(firstword $(subst _, ,$*)).sdc \
+	  CORRELATION_SDC=$(if $(filter func,$(firstword $(subst _, ,$*))),$(FUNC_SDC),$(SHIFT_SDC)) \
 	  $(LAYOUT) -exit -no_splash -threads 4 scripts/timing_correlation.tcl > $@.partial 2>&1 \
 	  || (tail -5 $@.partial; exit 1)
 	mv $@.partial $@

@@ -42,8 +42,9 @@ if {[catch {link_design $::env(POWER_TOP)} message]} {
 }
 read_spef $::env(POWER_SPEF)
 
-# Clock
-create_clock -name clk -period 1000 [get_ports clk]
+# Clock, in ps
+set period [expr {1000.0 * ([info exists ::env(POWER_PERIOD_NS)] ? $::env(POWER_PERIOD_NS) : 1.0)}]
+create_clock -name clk -period $period [get_ports clk]
 set_propagated_clock [all_clocks]
 
 # Every driver with a load must have its parasitics, and every pin its
@@ -91,7 +92,7 @@ if {[string match *.saif $::env(POWER_ACTIVITY)]} {
   if {![regexp {\(DURATION (\d+)\)} $text -> duration] || ![regexp {\(TIMESCALE 1 ps\)} $text]} {
     fail "no duration in ps in $::env(POWER_ACTIVITY)"
   }
-  set cycles [expr {$duration / 1000.0}]
+  set cycles [expr {$duration / $period}]
 
   # Only the engine's own nets: the memories' models follow as instances
   # of their own, whose nets are the macros' pins.

@@ -23,9 +23,15 @@ module idle_power_tb;
 
   req_engine dut (.*);
 
-  always #0.5 clk = ~clk;
+  // Clock period in ns (+period_ns=N), settling and window lengths in cycles
+  // (+settle=N, +window=N) and the activity file (+vcd=FILE)
+  real period_ns;
 
-  // Settling and window lengths in cycles (+settle=N, +window=N) and the activity file (+vcd=FILE)
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
   int settle;
   int window;
   string vcd;
@@ -71,12 +77,12 @@ module idle_power_tb;
       $error("%0d beats taken and %0d output beats, not %0d and %0d", taken, outputs,
              HistoryBeats + NewBeats, 4 * NewBeats);
     end
-    #0.25;
+    #(period_ns / 4.0);
     // Level 2 takes in the pins of every cell, which the timer matches.
     $dumpfile(vcd);
     $dumpvars(2, dut);
     repeat (window) @(posedge clk);
-    #0.25;
+    #(period_ns / 4.0);
     $display("idle window: %0d cycles after %0d settling cycles, %0d beats taken, %0d output beats",
              window, settle, taken, outputs);
     $finish;
