@@ -20,7 +20,7 @@ endef
 # $(1) file list, $(2) activity file, $(3) log
 define workload_simulation
 	$(SIMULATOR) sim -f $(1) --top req_engine_tb -nospecify --seed 1 --threads $(THREADS) -initreg random:1 --x-initial 0 \
-	  +test=workload +period_ns=1.0 $(WORKLOAD_PLUSARGS) --activity $(2) --activity-scope req_engine_tb.dut > $(3) 2>&1
+	  +test=workload +period_ns=$(POWER_PERIOD_NS) $(WORKLOAD_PLUSARGS) --activity $(2) --activity-scope req_engine_tb.dut > $(3) 2>&1
 endef
 
 # The top-level bench on a routed netlist, as for the workload activity but
