@@ -4,7 +4,7 @@
 # t4_1100/config.mk.
 
 .PHONY: grade-sources grade-design grade-signoff grade-early grade-xcheck grade-gating grade-frozen-pins \
-  grade-classes-t4eco
+  grade-classes-t4eco classes launch-hold
 
 ifndef DERIVATIVE
 
@@ -41,7 +41,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory DERIVATIVE=t4_1100 BUILD=$(GRADE) TOP=
   RTL_FILES="$(GRADE_RTL)" FLOW_CONFIG=t4_1100/config.mk FUNC_SDC=$(GRADE_SDC) SHIFT_SDC=$(GRADE_SHIFT_SDC) \
   SIGNOFF=$(GRADE_SIGNOFF) \
   DERIVATIVE_FLOORPLAN_INPUTS="t4/config.mk t4_1100/config.mk flow/frozen_pins_t4.tcl" \
-  DERIVATIVE_PLACE_INPUTS="t4/config.mk t4_1100/config.mk flow/spare_cells.tcl" \
+  DERIVATIVE_PLACE_INPUTS="t4/config.mk t4_1100/config.mk flow/spare_cells.tcl flow/place_repair.tcl" \
   SCAN_BENCH=$(GRADE_SRC)/tests/scan/scan_shift_tb.sv IDLE_BENCH=$(GRADE_SRC)/tests/power/idle_power_tb.sv \
   WORKLOAD_BENCH=$(GRADE_SRC)/tb/req_engine_tb.sv WORKLOAD_PLUSARGS=+cases=$(T4ECO_CASES) POWER_PERIOD_NS=0.909 \
   VIEWS_DIR=views/t4_1100 POWER_MEMORIES=8 \
@@ -95,6 +95,19 @@ else
 CLASSES_STAGE       ?= 3_place
 CLASSES_PARASITICS  ?= placement
 CLASSES_PROPAGATED  ?= $(if $(filter 3_%,$(CLASSES_STAGE)),0,1)
+
+# Hold at FF of the paths that SLVT flops launch, in both modes, on the
+# sign-off run's FF parasitics
+LAUNCH_RUN ?= $(BUILD)/signoff/full
+
+launch-hold: $(FLOW_RESULTS)/6_final.def
+	@mkdir -p $(BUILD)/launch_hold
+	for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
+	  LAUNCH_LIBS="$(call correlation_libs,FF)" LAUNCH_ODB=$(FLOW_RESULTS)/6_final.odb LAUNCH_SPEF=$(LAUNCH_RUN)/parasitics/FF.spef \
+	    LAUNCH_SDC=$$sdc $(LAYOUT) -exit -no_splash -threads 4 scripts/slvt_launch_hold.tcl \
+	    > $(BUILD)/launch_hold/$$(basename $$sdc .sdc).log 2>&1; \
+	  status=$$?; grep -h "^launch hold\|^FAIL" $(BUILD)/launch_hold/$$(basename $$sdc .sdc).log; test $$status -eq 0 || exit 1; \
+	done
 
 classes: $(FLOW_RESULTS)/$(CLASSES_STAGE).odb
 	@mkdir -p $(BUILD)/classes

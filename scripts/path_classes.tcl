@@ -63,8 +63,15 @@ foreach path $paths {
   set start_pin [get_property $path startpoint]
   set end_cell [get_cells -quiet -of_objects $end_pin]
   set start_cell [get_cells -quiet -of_objects $start_pin]
-  set end_name [expr {$end_cell eq "" ? [get_full_name $end_pin] : [get_full_name $end_cell]}]
-  set start_name [expr {$start_cell eq "" ? [get_full_name $start_pin] : [get_full_name $start_cell]}]
+  # A port's pin belongs to the top cell, whose name is empty.
+  set end_name [expr {$end_cell eq "" ? "" : [get_full_name $end_cell]}]
+  if {$end_name eq ""} {
+    set end_name [get_full_name $end_pin]
+  }
+  set start_name [expr {$start_cell eq "" ? "" : [get_full_name $start_cell]}]
+  if {$start_name eq ""} {
+    set start_name [get_full_name $start_pin]
+  }
   set end_class [register_class $end_name]
   set start_class [register_class $start_name]
   set stages [stage_count $path]
