@@ -20,7 +20,7 @@ RTL_FILES   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 comma := ,
 space := $(subst ,, )
 
-.PHONY: all synth frozen-pins floorplan place equivalence early check-floorplan check-vt check-own-fails signoff-design check-model check-units xcheck check signoff level-signoff signoff-record eco-signoff clean FORCE
+.PHONY: all check-sources synth frozen-pins floorplan place equivalence early check-floorplan check-vt check-own-fails signoff-design check-model check-units xcheck check signoff level-signoff signoff-record eco-signoff clean FORCE
 all: place
 
 # Content stamps
@@ -183,20 +183,20 @@ check-units:
 include tests/unit/tail/tail.mk
 
 # The test command: every step runs, and the last line counts them
-CHECK_STEPS := signoff-design check-model check-units xcheck gating formal place equivalence early \
-  check-floorplan check-vt check-own-fails eco-design eco-gating t4-design check-t4-bench-fails t4-formal \
-  t4eco-design check-t4eco-bench-fails check-t4eco-mutants check-t4eco-mutants-fails check-status-applied \
-  check-status-applied-fails eco-early t4eco-early
+# The patched sources and vectors are made first, then two lanes run side by
+# side: the benches, proofs and own checks of the RTL, and the layout with
+# the early sign-off of every level. Neither lane writes what the other reads.
+CHECK_SOURCES = $(ECO_SRC)/ready $(ECO_CASES)/ready $(T4_SRC)/ready $(T4_CASES)/ready $(T4ECO_SRC)/ready \
+  $(T4ECO_CASES)/ready $(GRADE_SRC)/ready
+CHECK_RTL_STEPS := signoff-design check-model check-units xcheck gating formal check-own-fails eco-design eco-gating \
+  t4-design check-t4-bench-fails t4-formal t4eco-design check-t4eco-bench-fails check-t4eco-mutants \
+  check-t4eco-mutants-fails check-status-applied check-status-applied-fails grade-design
+CHECK_LAYOUT_STEPS := place equivalence early check-floorplan check-vt eco-early t4eco-early grade-early
 
 check:
-	@passed=0; failed=0; \
-	for step in $(CHECK_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else echo "$$step failed"; failed=$$((failed + 1)); fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@$(MAKE) --no-print-directory check-sources > $(BUILD)/check_sources.log 2>&1 || \
+	  { tail -30 $(BUILD)/check_sources.log; echo "the patched sources could not be made"; echo "0 passed, 1 failed"; exit 1; }
+	@scripts/run_checks.sh $(BUILD)/check "$(CHECK_RTL_STEPS)" "$(CHECK_LAYOUT_STEPS)"
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(STAMPS) $(EQ_DIR) $(BUILD)/signoff $(BUILD)/eco
@@ -212,15 +212,19 @@ include flow/derivative.mk
 include flow/t4eco.mk
 include flow/grade.mk
 
+check-sources: $(CHECK_SOURCES)
+
 # Whole sign-off on the routed layout, with the own checks that it leaves out
 # and the flow's timing against it, then the same for the ECO of release 1.3
-# on that layout, for the four-tap derivative and for its metal-only ECO of
-# release 1.5. One sign-off runs at a time.
+# on that layout, for the four-tap derivative, for its metal-only ECO of
+# release 1.5 and for its 1.1 GHz grade of release 1.6. One sign-off runs at
+# a time.
 SIGNOFF_FLAGS ?=
 signoff: level-signoff
 	$(MAKE) --no-print-directory eco-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
 	$(MAKE) --no-print-directory t4-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
 	$(MAKE) --no-print-directory t4eco-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
+	$(MAKE) --no-print-directory grade-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
 
 # One level: the hand-off views are built first, for the sign-off's rebuilt check.
 LEVEL_CHECKS ?= xcheck gating

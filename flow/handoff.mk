@@ -230,6 +230,7 @@ handoff: $(HANDOFF_WORK)/pass $(HANDOFF_SLACK_LOGS) $(HANDOFF)/port_timing.rst
 	$(if $(DERIVATIVE),,$(if $(filter $(FLOW_RESULTS),$(ROUTED_RESULTS)),$(MAKE) --no-print-directory eco-handoff))
 	$(if $(DERIVATIVE),,$(if $(filter $(FLOW_RESULTS),$(ROUTED_RESULTS)),$(MAKE) --no-print-directory t4-handoff))
 	$(if $(DERIVATIVE),,$(if $(filter $(FLOW_RESULTS),$(ROUTED_RESULTS)),$(MAKE) --no-print-directory t4eco-handoff))
+	$(if $(DERIVATIVE),,$(if $(filter $(FLOW_RESULTS),$(ROUTED_RESULTS)),$(MAKE) --no-print-directory grade-handoff))
 
 # Each hand-off check must fail on a bad case: an SDC that sources the
 # sign-off's procedures, a doctored sign-off run (of function only), the SS
