@@ -475,3 +475,30 @@ adjusted capacity, which detailed routing resolved with no violation.
      - 55.1%; 55.1%; 55.4%; 55.4%
      - 8.3%; 8.3%; 9.2%; 9.2%
      - ``release_1_5.rst`` (9b93f78)
+   * - grade_1100_first
+     - 4
+     - detailed placement at 909 ps
+     - 71,505
+     - 32,896
+     - -80.2 (flow, ``scan_en`` free); -70.7 (functional constraints)
+     - -24.62
+     - not timed
+     - not routed
+     - not routed
+     - not measured
+     - 7.8%
+     - ``speed_grade_1100.rst`` (3bca05a)
+   * - grade_1100
+     - 4
+     - routed at 909 ps, whole sign-off (30 passed, the record missing),
+       then the record run
+     - 74,596
+     - 32,896
+     - +35.8
+     - 0.00
+     - +5.7 at FF
+     - 0
+     - 0
+     - 56.2%
+     - 14.5%
+     - ``speed_grade_1100.rst`` (629853b)

@@ -47,6 +47,22 @@ req_engine_t4,setup_slack_ns,0.04189
 req_engine_t4,synth_cells,64903
 req_engine_t4,timed_endpoints,66562
 req_engine_t4,wire_length_um,469084
+req_engine_t4_1100,bench_adapt_cycles,15677
+req_engine_t4_1100,bench_latency_cycles,135
+req_engine_t4_1100,bench_segment_cycles,2117
+req_engine_t4_1100,cell_area_um2,12335.9
+req_engine_t4_1100,core_area_um2,32896.1
+req_engine_t4_1100,die_area_um2,33731.9
+req_engine_t4_1100,excepted_endpoints,8
+req_engine_t4_1100,exceptions,6
+req_engine_t4_1100,hold_slack_ns,0.005706
+req_engine_t4_1100,max_delays_ns,0.909
+req_engine_t4_1100,period_ns,0.909
+req_engine_t4_1100,power_mw,81.7667
+req_engine_t4_1100,setup_slack_ns,0.035802
+req_engine_t4_1100,synth_cells,65082
+req_engine_t4_1100,timed_endpoints,66590
+req_engine_t4_1100,wire_length_um,441076
 req_engine_t4_eco,bench_adapt_cycles,15677
 req_engine_t4_eco,bench_latency_cycles,135
 req_engine_t4_eco,bench_segment_cycles,2117
