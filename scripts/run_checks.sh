@@ -16,6 +16,16 @@ run_lane() {
     start=$(date +%s)
     make --no-print-directory "$step" > "$log_dir/$step.log" 2>&1
     status=$?
+
+    # A program that a tool has only just written can still be open in a
+    # child that another of its threads forked, and then fails to start
+    # (ETXTBSY). Such a step runs once more, and its log keeps both runs.
+    if [ $status -ne 0 ] && grep -q "Text file busy" "$log_dir/$step.log"; then
+      echo "=== $step: a program could not start (Text file busy), run again (lane $lane)"
+      mv "$log_dir/$step.log" "$log_dir/$step.first.log"
+      make --no-print-directory "$step" > "$log_dir/$step.log" 2>&1
+      status=$?
+    fi
     echo "$step $status" >> "$log_dir/lane$lane.status"
     if [ $status -eq 0 ]; then
       echo "=== $step: passed in $(( $(date +%s) - start )) s (lane $lane)"
