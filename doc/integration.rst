@@ -14,7 +14,8 @@ Liberty views. Port functions are in :doc:`interface`.
 The measured figures on this page come from the routed layout of release
 1.2, built by the record run of 7f984ea and again by the release commit,
 from the ECO layout of release 1.3, from the four-tap layout of release
-1.4 and from its ECO layout of release 1.5 where a section says so: its
+1.4, and from its ECO layout of release 1.5 and its grade of release 1.6
+where a section says so: its
 hand-off views, the flow's own logs, the sign-off's checks of the same
 layout, ``make idle-power`` and ``make workload-power``. Each section says which. The port
 budgets are the constraints', and the latency and the configuration are the
@@ -248,6 +249,45 @@ Power does not move: 3.57 mW at idle and 58.53 mW on the workload from
 stated memory power), and 73.67 mW from the sign-off, all as in 1.4 within
 0.01 mW. The seven new flops were clocked as spares in 1.4 already, and the
 new logic switches only when a set applies.
+
+Release 1.6: the 1.1 GHz grade
+==============================
+
+Release 1.6 is a speed grade of the four-tap engine for a top whose ADCs run
+at 61.6 GS/s: ``req_engine_t4`` with the function of release 1.5, laid out
+again and signed off at a clock of 909 ps. It takes the same slot as 1.5.
+The module name, ports, pins, pin order, outline and supply pins are those
+of 1.5, and the grade's LEF abstract is the 1.5 abstract byte for byte. The
+cycle behaviour is that of 1.5 (latency 135 cycles, segment time 2,117,
+adaptation 15,677), so the distributor and the downstream equalizer see the
+same engine, only faster: 122.7 ns of latency and a segment every 1.92 us.
+
+A top chooses the grade by its views, in ``views/t4_1100/`` (``make
+grade-views``, built from ``build/t4_1100/handoff/`` by ``make
+grade-handoff``): the LEF, the Liberty views at SS and FF timed for the
+grade's layout, the GDS, the routed netlist and the SPEF. The port budgets
+are those of 1.4 in absolute terms (450 ps in and out, 550 ps on the error
+return, from the mean clock arrival), so the top's launching flops and
+wires need not be faster than for 1.5. Because both grades carry the same
+name, one chip holds one grade of the four-tap engine. The 1.1 GHz grade
+also meets every timing of the 1.0 GHz grade, so a chip that mixes clock
+rates can use it throughout.
+
+The chains are stitched again by location, so their lengths and scan-out
+polarities differ from 1.5's, and a top's patterns for 1.5 do not fit the
+grade. Every chain has 2,031 flops, an odd count, so every ``scan_out`` is
+the inverse of what entered its ``scan_in`` 2,032 shift cycles before. As
+in 1.5, the engine must be reset for at least 16 cycles after shift mode
+before a status packet is used.
+
+On the sign-off's workload (TT, with the stated memory power of 1.65 and
+2.75 mW) the grade draws 81.77 mW against 73.67 mW for 1.5 at 1.0 GHz. The
+energy of a segment is about the same (157 against 156 nJ), since a segment
+takes the same cycles. The grade has 14.5% SLVT cells against 9.2%, so its
+leakage is higher, which shows at idle: 3.88 mW at 1.1 GHz, of which 1.36
+mW leakage, against 3.57 mW and 1.27 mW for 1.5 at 1.0 GHz (``make
+grade-idle-power`` and ``make t4eco-idle-power``, TT, without the memories'
+stated power).
 
 Outline and pins
 ================

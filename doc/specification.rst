@@ -1706,13 +1706,33 @@ Verification
   the grade's own synthesis of the whole patched RTL, which is the next
   trial of the 85 product registers that stayed undecided in 1.5.
 
+Layout of the grade
+-------------------
+
+``make grade-gds`` builds the grade in ``build/t4_1100`` with the flow of
+1.4 and the settings of ``t4_1100/config.mk``. The first placement missed by
+80 ps, because timing-driven placement kept resizing that turned 3,220 of
+the cells that synthesis had mapped to SLVT back to LVT, and because no
+setup repair ran before the clock tree. The grade's placement therefore
+keeps the synthesized cells (``GPL_KEEP_OVERFLOW = 0``) and repairs setup at
+the placement estimate with the 10 ps margin of the later repairs
+(``flow/place_repair.tcl``). It then places with +6.8 ps, routes globally
+with no overflow, and routes with +35.5 ps of setup at SS and +5.7 ps of
+hold at FF. The RTL fallbacks above were not needed. The layout has 74,596
+cells, 14.5% of them SLVT, in the 1.4 outline at 56.2%, and its LEF abstract
+is the 1.5 abstract byte for byte. The runs are recorded in
+``runs/speed_grade_1100.rst``.
+
 Levels
 ======
 
 Each design is flat, with no hardened partition, so each levels check has
-nothing to judge. There are four sign-off configurations, one a level:
+nothing to judge. There are five sign-off configurations, one a level:
 ``signoff/req_engine.toml`` for the engine of release 1.2,
 ``signoff/req_engine_eco.toml`` for its ECO of release 1.3,
 ``signoff/req_engine_t4.toml`` for the four-tap derivative of release 1.4,
-and ``signoff/req_engine_t4_eco.toml`` for its metal-only ECO of release
-1.5.
+``signoff/req_engine_t4_eco.toml`` for its metal-only ECO of release 1.5,
+and ``signoff/req_engine_t4_1100.toml`` for its 1.1 GHz grade of release
+1.6. The grade's frozen table holds its ports, pins, pin order and outline
+to the routed 1.5 layout, whose DEF is the start, since the sign-off cannot
+read the layout tool's database.
