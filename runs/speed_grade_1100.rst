@@ -191,6 +191,54 @@ every unit in its region); the spare check passed with all 680 spares and
 path at SS now runs in the adaptation unit's transform multiplier
 (``u_adapt.u_fft.twiddle_im[1]`` to ``u_adapt.u_fft.u_multiply.ii[29]``).
 
+Worst paths before and after
+----------------------------
+
+The classes that failed on the 1.5 layout at 909 ps and at the first
+placement are the ten worst setup endpoints of the routed grade, now with
++35.5 to +40.9 ps at SS (``make grade-worst-paths``,
+``runs/excerpts/worst_paths_t4_1100.rst``, on the sign-off's SS SPEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - 1.5 layout at 909 ps
+     - Trial 1, placed
+     - Grade, routed
+   * - ``u_adapt`` transform multiplier
+     - -28.3 ps, 25 cells
+     - -20.6 ps, 27 cells
+     - +35.5 ps, 18 cells (the worst path)
+   * - ``u_bin_stage`` bin multiplies
+     - -41.7 ps, 25 cells
+     - -20.5 ps, 20 cells
+     - +36.3 ps, 15 cells
+   * - ``u_fwd_fft`` twiddle multipliers
+     - -34.0 ps, 22 cells
+     - -47.5 ps, 24 cells
+     - +38.8 ps, 22 cells
+   * - ``u_inv_fft`` twiddle multipliers
+     - -34.3 ps, 25 cells
+     - -70.7 ps, 21 cells
+     - +39.3 ps, 25 cells
+   * - paths from the intake ports
+     - -2.7 ps, 10 cells (``in_data`` to ``u_intake.cfg_offset``)
+     - -50.7 ps, 10 cells (``in_valid`` to ``u_status.u_gate``)
+     - +39.7 ps, 12 cells (``in_valid`` to ``u_intake.beat``)
+
+The worst hold at FF is +5.7 ps on two scan links inside the bin stage and
+the inverse transform, one cell each.
+
+Abstract
+--------
+
+The grade's LEF abstract (``views/t4_1100/req_engine_t4.lef``) is the 1.5
+abstract (``views/t4eco/req_engine_t4.lef``) byte for byte: the same macro
+name, outline, pins, pin shapes and layers, and obstructions. The sign-off's
+frozen check found no change in ports, pins, pin order or outline against
+the routed 1.5 layout.
+
 Equivalence
 -----------
 
