@@ -154,6 +154,14 @@ check-own-fails:
 	grep -q "^FAIL power by unit: only 1 instances" $(BUILD)/own/truncated_power.log
 	! python3 scripts/gated_sinks.py tests/checks/misplaced_unit.def > $(BUILD)/own/no_gates.log 2>&1
 	grep -q "^FAIL gated sinks: no clock gate" $(BUILD)/own/no_gates.log
+	PLATFORM_DIR=$(PLATFORM_DIR) LATE_CLOCK_OUT=$(BUILD)/own/late_write_clock.def \
+	  $(LAYOUT) -exit -no_splash -threads 4 tests/checks/late_write_clock_route.tcl > $(BUILD)/own/late_write_clock_route.log 2>&1
+	! CLOCK_TREE_DEF=$(BUILD)/own/late_write_clock.def CLOCK_TREE_SDC=tests/checks/late_write_clock.sdc \
+	  $(LAYOUT) -exit -no_splash -threads 4 scripts/check_clock_tree.tcl > $(BUILD)/own/late_write_clock.log 2>&1
+	grep -q "^FAIL insertion delay at slow is [0-9.]* ps, over 350.0 ps" $(BUILD)/own/late_write_clock.log
+	! CLOCK_TREE_DEF=$(BUILD)/own/late_write_clock.def CLOCK_TREE_SDC=tests/checks/stopped_write_clock.sdc \
+	  $(LAYOUT) -exit -no_splash -threads 4 scripts/check_clock_tree.tcl > $(BUILD)/own/stopped_write_clock.log 2>&1
+	grep -q "^FAIL no rising clock arrival at u_ram/wclk at slow" $(BUILD)/own/stopped_write_clock.log
 	@echo "the own checks fail on their bad cases"
 
 # Four-state reset check of the RTL

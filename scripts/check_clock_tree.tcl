@@ -57,36 +57,114 @@ foreach corner {slow fast} {
 }
 file delete $spef
 
+# Clock network
+# The network is traced from the clock port through buffers, inverters and
+# clock gates, and every other pin that it reaches is a sink. The timer's own
+# list of register clock pins leaves out a register file's write clock, which
+# has setup and hold arcs but no clock-to-output arc.
+set block [ord::get_db_block]
+set queue [list [[$block findBTerm clk] getNet]]
+set pins {}
+set sinks {}
+set sink_set [dict create]
+set seen {}
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  if {[dict exists $seen [$net getName]]} continue
+  dict set seen [$net getName] 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set name "[$inst getName]/[[$iterm getMTerm] getName]"
+    lappend pins $name
+    if {![$iterm isInputSignal]} continue
+    if {[regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    } else {
+      set name [get_full_name [get_pins $name]]
+      lappend sinks $name
+      dict set sink_set $name [expr {[[$inst getMaster] getType] eq "BLOCK"}]
+    }
+  }
+}
+
+# Sinks against the cells
+# A sink must be a clock pin of its cell, and every clock pin of a register
+# or memory must be on the network.
+set flop_sinks 0
+set memory_sinks 0
+foreach name $sinks {
+  set pin [get_pins $name]
+  if {![get_property [get_property $pin liberty_port] is_clock]} {
+    puts "FAIL the clock reaches $name, which is not a clock pin"
+    incr failures
+  }
+  if {[dict get $sink_set $name]} {
+    incr memory_sinks
+  } else {
+    incr flop_sinks
+  }
+}
+foreach pin [all_registers -clock_pins] {
+  if {![dict exists $sink_set [get_full_name $pin]]} {
+    puts "FAIL register clock pin [get_full_name $pin] is not on the clock network"
+    incr failures
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set name [get_full_name $pin]
+    if {[get_property [get_property $pin liberty_port] is_clock] && ![dict exists $sink_set $name]} {
+      puts "FAIL memory clock pin $name is not on the clock network"
+      incr failures
+    }
+  }
+}
+puts "clock network: [llength $sinks] sinks, $flop_sinks flop and $memory_sinks memory clock pins"
+
 # Insertion and skew
-# Insertion is the latest late arrival at a register or memory clock pin.
-# Skew is the spread of the arrivals taken midway between early and late, so
-# that the derates of the SDC do not count as skew.
-set sinks [all_registers -clock_pins]
+# Insertion is the latest late arrival at a sink. Skew is the spread of the
+# arrivals taken midway between early and late, so that the derates of the
+# SDC do not count as skew.
 foreach corner {slow fast} {
   set latest 0.0
   set middle_min 1e9
   set middle_max -1e9
   set counted 0
-  foreach pin $sinks {
-    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
-    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} continue
+  set missing 0
+  foreach name $sinks {
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 [get_pins $name]}
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      puts "FAIL no rising clock arrival at $name at $corner"
+      incr missing
+      continue
+    }
     set middle [expr {($early + $late) / 2.0}]
+    if {[dict get $sink_set $name]} {
+      puts [format "%s: memory clock pin %s at %.1f ps" $corner $name $late]
+    }
     if {$late > $latest} {
       set latest $late
-      set latest_pin [get_full_name $pin]
+      set latest_pin $name
     }
     if {$middle < $middle_min} {
       set middle_min $middle
-      set earliest_pin [get_full_name $pin]
+      set earliest_pin $name
     }
     if {$middle > $middle_max} {
       set middle_max $middle
-      set last_pin [get_full_name $pin]
+      set last_pin $name
     }
     incr counted
   }
-  if {!$counted} {
-    puts "FAIL no clocked sink at $corner"
+  if {$missing || !$counted} {
+    puts "FAIL $missing of [llength $sinks] sinks have no arrival at $corner"
     incr failures
     continue
   }
@@ -106,26 +184,6 @@ foreach corner {slow fast} {
 # Clock slew
 # Every pin of the clock network, from the port through buffers and gates.
 if {[info exists ::clock_slew_limit]} {
-  set block [ord::get_db_block]
-  set queue [list [[$block findBTerm clk] getNet]]
-  set pins {}
-  set seen {}
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    if {[dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
-      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend queue [$output getNet]
-          }
-        }
-      }
-    }
-  }
   foreach corner {slow fast} {
     set worst 0.0
     set over 0
