@@ -143,17 +143,60 @@ proc report_ports {} {
 report_ports
 
 # Clock insertion to the sinks
+# The sinks are traced from the clock pin through buffers, inverters and clock
+# gates. The timer's latency report counts register clock pins only, and a
+# register file's write clock, which has no clock-to-output arc, is not one.
 if {$side eq "flat"} {
-  sta::redirect_string_begin
-  report_clock_latency -clock $clock -digits 2
-  set text [sta::redirect_string_end]
-  set rising [string range $text [string first "rise -> rise" $text] [string first "fall -> fall" $text]]
-  if {![regexp {\s(-?[\d.]+)\s+network latency (\S+)\n\s+(-?[\d.]+) network latency (\S+)\n} $rising -> early early_pin late late_pin]} {
-    puts "FAIL unparsed clock latency report:\n$text"
+  set queue {}
+  foreach source $sources {
+    set net [get_nets -quiet $source]
+    if {![llength $net]} {
+      puts "FAIL no net on the clock pin $source"
+      exit 1
+    }
+    lappend queue $net
+  }
+  set sinks {}
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [get_full_name $net]]} continue
+    dict set seen [get_full_name $net] 1
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[regexp {^(BUF|INV|CKINV|ICG)} [get_property $cell ref_name]]} {
+        lappend queue {*}[get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      } else {
+        lappend sinks $pin
+      }
+    }
+  }
+  if {![llength $sinks]} {
+    puts "FAIL no clock sink found"
     exit 1
   }
-  foreach {label time name} [list min $early $early_pin max $late $late_pin] {
-    set memory [expr {[get_property [get_cells -of_objects [get_pins $name]] ref_name] in $memories}]
-    puts "INSERTION $label $time $name $memory"
+  set early_time 1e9
+  set late_time -1e9
+  foreach pin $sinks {
+    sta::redirect_string_begin
+    report_arrival -digits 2 $pin
+    set text [sta::redirect_string_end]
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      puts "FAIL no rising clock arrival at [get_full_name $pin]:\n$text"
+      exit 1
+    }
+    if {$early < $early_time} {
+      set early_time $early
+      set early_pin $pin
+    }
+    if {$late > $late_time} {
+      set late_time $late
+      set late_pin $pin
+    }
+  }
+  puts "clock sinks: [llength $sinks]"
+  foreach {label time pin} [list min $early_time $early_pin max $late_time $late_pin] {
+    set memory [expr {[get_property [get_cells -of_objects $pin] ref_name] in $memories}]
+    puts "INSERTION $label $time [get_full_name $pin] $memory"
   }
 }
