@@ -608,7 +608,9 @@ counted as in :doc:`interface`), the ports behave as follows.
 After the release the configuration registers hold their reset values, the
 coefficient set is flat (bins 1.0, tail weights 0, set number 0), and the
 response memory is initialized in the background within 255 cycles of the
-first ready cycle. A capture window that falls due before then is skipped.
+first ready cycle. A capture window that falls due before cycle f + 259 (255
+cycles after the first ready cycle) is skipped, and from that cycle on it can
+be captured.
 The top may write configuration from the first ready cycle on.
 
 ``rst_n`` reaches only the synchronizer, whose two flops are not on a scan
@@ -731,18 +733,19 @@ segment. The beat writes the register at ``in_data[63:56]`` with the value in
      - step
      - 4
      - the NLMS step size, mu = 2^-step
-     - when an update starts
+     - when an update starts, in the cycle of the window's last error beat
    * - 0x04
      - tap enables
      - 0b11
      - bit i lets tail slot i contribute
-     - at each segment's first history beat
+     - at each segment's first history beat, and for an update in the cycle
+       of the window's last error beat
    * - 0x03
      - freeze
      - 0
      - 1 stops new capture windows; an update already running completes and
        is applied
-     - when a window falls due
+     - at every first history beat
    * - 0x06
      - status request
      -

@@ -76,7 +76,8 @@ Ports
      - 16
      - north
      - e[n] in bits 7:0 and e[n + 1] in bits 15:8, signed 8-bit, for the
-       output beat of samples n and n + 1
+       output beat of samples n and n + 1; e[n] is the desired sample minus
+       the output sample
    * - ``scan_en``
      - in
      - 1
@@ -114,15 +115,19 @@ after the 512th take or after an abort.
 
 Configuration beats are applied in idle only. A segment samples the tap
 enables, the set number and its sequence number at its first history beat.
-The step size is sampled when an update starts, and the capture interval and
-error offset when a window falls due.
+The step size and tap enables of an update are sampled when the update
+starts, in the cycle of the window's last error beat, and a write in that
+cycle applies to the next update. The error offset is sampled when a window
+falls due. The capture interval is read at every first history beat. A count
+of segments returns to 0 there once it has reached N - 1, and a segment
+whose first history beat finds it at 0 is due.
 
 Configuration registers
 =======================
 
 A configuration beat writes the register at ``in_data[63:56]`` with the value
-in ``in_data[31:0]``. Unused value bits are ignored, and a write to another
-address has no effect.
+in ``in_data[31:0]``. Bits 55:32 and unused value bits are ignored, and a
+write to another address has no effect.
 
 .. list-table::
    :header-rows: 1
@@ -225,12 +230,16 @@ between two packets give one flag. Releases 1.0 to 1.4 send zero in bit 7.
 Updates, protocol errors, underruns and status requests raise a packet. Let E
 be the cycle of such an event: the offending beat's cycle, the empty take
 slot, the status-request beat's cycle, or the cycle of the update's last
-shadow write. The packet's first beat is in the first cycle s with s >= E + 3
-in which none of s to s + 3 is a data cycle already due (a take in cycle t
-makes t + 135 to t + 138 data cycles) and no earlier packet is still being
-sent. A packet reports exactly the events of cycles up to s - 3 that the
-previous packet did not report, clipped output beats included, and the set
-number and freeze as they were in cycle s - 3.
+shadow write. A skip is an event of the due segment's first history beat. A
+discard is an event of the cycle of the missing error beat, or of the abort
+(the offending beat or the empty take slot). The packet's first beat is in the
+first cycle s with s >= E + 3 in which none of s to s + 3 is a data cycle
+already due (a take in cycle t makes t + 135 to t + 138 data cycles) and no
+earlier packet is still being sent. A packet reports exactly the events of
+cycles up to s - 3 that the previous packet did not report, clipped output
+beats included, and the set number and freeze as they are after the writes and
+the set completion of cycle s - 3 (a freeze write in s - 3 is shown in the
+packet at s).
 
 Error return
 ============
@@ -263,6 +272,8 @@ Where requests meet
    * - set completion and a first history beat in the same cycle
      - the segment keeps the previous set; a set applies only to segments
        whose first history beat is taken after the completion cycle
+   * - a discard and a due window in one cycle
+     - the window that falls due is skipped
    * - configuration beat against a running segment
      - it is a protocol error and aborts the segment (configuration is taken
        only while idle)
@@ -302,12 +313,15 @@ Let rst_n be low from cycle r. ``in_ready`` and ``out_valid`` are low from
 cycle r + 2. Beats taken in cycles r and r + 1 are lost in the reset, and the
 logic is in reset from cycle r + 2 on. If rst_n is high again from cycle f,
 ``in_ready`` is high from cycle f + 4, and a beat offered in that cycle is
-taken. The minimum assertion is 16 cycles, from any start state. After the
-release the engine is in the state described in the specification (bins 1.0,
-tail weights 0, set number 0, registers at their reset values, counters 0)
-and the response memory is initialized within the first
-``INIT_CYCLES`` of ``model/engine.py``; a window that falls due before then is
-skipped. While the logic is in reset, error beats are ignored.
+taken. A new assertion in cycle r' takes precedence from r' + 2, also
+within f + 1 to f + 3. The minimum assertion is 16 cycles, from any start
+state. After the release the engine is in the state described in the
+specification (bins 1.0, tail weights 0, set number 0, registers at their
+reset values, counters 0) and the response memory is initialized within 255
+cycles of the first ready cycle. A window that falls due before cycle
+f + 259 (255 cycles after the first ready cycle) is skipped, and from that
+cycle on it can be captured.
+While the logic is in reset, error beats are ignored.
 
 Shift mode leaves every register with what the chains shifted in, so a
 reset of at least 16 cycles must follow it before the engine is used again.

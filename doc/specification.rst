@@ -180,17 +180,18 @@ Main path
 The forward and the inverse real transform each count six radix-2 stages (the
 real split and the merge included) and divide by two after each pair, so each
 scales by 1/8 and together they give the 1/64 of the inverse DFT. A flat
-response (every H = 1.0) therefore passes the input through unchanged.
+response (every H = 1.0) therefore passes the input through to within one
+LSB: about 2 in 100,000 random full-scale samples come out one LSB off.
 
 The formats come from the model's error budget. Input samples are shifted up
 by three bits, because a shift of two gave a wrong output sample in 371 of
 6,400 samples of random full-scale input with flat bins, and a shift of four
 saturates a full-scale DC input inside the transform. With a shift of three,
-flat bins reproduce the input exactly on the same 6,400 samples, and a
-33-tap filter deviates from the exact convolution by 0.12 LSB rms and at most
-0.53 LSB before the output rounding (``model/`` with random input of up to
-+-100). Only a full-scale constant input reaches the 14-bit bin limit, by one
-LSB.
+flat bins reproduce the input exactly on the same 6,400 samples, and random
+33-tap filters deviate from the exact convolution by 0.12 LSB rms and by up to
+about 0.6 LSB before the output rounding (``model/`` with random input of up
+to +-100). Only a full-scale constant input reaches the 14-bit bin limit, by
+one LSB.
 
 Adaptation
 ----------
@@ -285,11 +286,14 @@ Capture window
 
 A capture window is the first 1,024 new samples of a segment. With capture
 interval N, every N-th segment (counted from reset at each first history
-beat, the first one included) is due. A due segment is captured if the
-adaptation unit is idle and ``freeze`` is off. If the unit is busy the window
-is skipped and counted. The unit is busy from a window's first history beat
-until its update and write-back have finished or the window is discarded, and
-during the initialization of the response memory after reset. Reserving the
+beat, the first one included, with N as it stands at that beat) is due. A
+due segment is captured if the adaptation unit is idle and ``freeze`` is
+off. If the unit is busy the window is skipped and counted. While ``freeze``
+is set, a due segment is neither captured nor counted as skipped. The unit
+is busy from a window's first history beat until its update and write-back
+have finished or the window is discarded, and during the initialization of
+the response memory after reset. A window that falls due in the cycle of a
+discard is skipped. Reserving the
 capture memory for the whole of that time means that a second window can never
 overwrite the inputs of one that still waits for its errors, whatever the
 error offset.
@@ -307,7 +311,8 @@ Update sequence
 ---------------
 
 After the window's last error beat the unit runs a fixed sequence. Step size
-and tap enables are sampled when it starts.
+and tap enables are sampled in the cycle of the window's last error beat,
+and a write in that cycle applies to the next update.
 
 .. list-table::
    :header-rows: 1
@@ -352,15 +357,17 @@ The sequence has a fixed length. The set is complete (last shadow write)
 13,780 cycles after the window's last error beat, and the unit is idle again,
 write-back done, after 19,713 cycles. Each 1,024-point transform takes 5,160
 cycles at one butterfly a cycle, and the sequence runs three of them. After a
-reset the response memory is initialized within 255 cycles of the first
-ready cycle. The model holds the same numbers (``INIT_CYCLES``,
-``UPDATE_SET_CYCLES``, ``UPDATE_IDLE_CYCLES`` in ``model/engine.py``). The
-adaptation latency (``adapt_cycles``) runs from the window's last error beat to
-the take of the first new-data beat of the first segment that uses the new
-set: the update up to its shadow writes, plus the wait for the next segment's
-first history beat and its 72 history cycles. The requirements allow 24,576
-cycles; with segments at the system's spacing the workload measures 15,677,
-and the worst case is 13,780 + 2,341 + 72 = 16,193.
+reset the response memory is initialized within 255 cycles of the first ready
+cycle. With ``rst_n`` high again from cycle f, a window that falls due before
+cycle f + 259 (255 cycles after the first ready cycle) is skipped, and from
+that cycle on it can be captured. The model holds the same numbers
+(``INIT_CYCLES``, ``UPDATE_SET_CYCLES``, ``UPDATE_IDLE_CYCLES`` in
+``model/engine.py``). The adaptation latency (``adapt_cycles``) runs from the
+window's last error beat to the take of the first new-data beat of the first
+segment that uses the new set: the update up to its shadow writes, plus the
+wait for the next segment's first history beat and its 72 history cycles. The
+requirements allow 24,576 cycles; with segments at the system's spacing the
+workload measures 15,677, and the worst case is 13,780 + 2,341 + 72 = 16,193.
 
 Status packets
 ==============
