@@ -434,7 +434,7 @@ with the register that the port budgets count from written out. It sources
 nothing and names no file of the build machine, so a top can read it as it
 stands. Note that OpenSTA, given the shift SDC, leaves the registers behind
 the block's clock gates unclocked (see below), and since release 1.2 that is
-14,861 of the 15,683 clock sinks. The sign-off times them. A top that times
+14,861 of the 15,685 clock sinks. The sign-off times them. A top that times
 the block's inside in shift must hold the scan flops' SE pins high in place
 of ``scan_en``, as ``make handoff`` does: it then reads the sign-off's worst
 hold in shift exactly (+22.1 ps at SS and +6.3 ps at FF, on a scan input
@@ -503,7 +503,18 @@ registers, not from the pin. The top therefore balances its spine so that
 the engine's registers are clocked at the same time as the top's registers
 that launch into or capture from the engine's ports: the clock must reach an
 engine's pin earlier than those registers by the engine's mean insertion
-delay. The port timing of the hand-off views in each mode and the clock
+delay. The block's own clock tree check measures every clock pin that the tree
+reaches, the read and the write clock of each register file included. Its
+insertion and skew at SS are 284.6 and 29.7 ps for release 1.2, 284.7 and
+29.8 ps for 1.3, 322.5 and 49.4 ps for 1.4, 323.2 and 49.4 ps for 1.5 and
+312.7 and 33.5 ps for 1.6, and at FF 184.1 and 25.1, 184.1 and 25.2, 214.1
+and 44.2, 214.6 and 44.2, and 204.6 and 30.0 ps, against the 350 ps and
+80 ps of the specification. The flat clock insertion in the hand-off tables
+counts the same sinks. On the four-tap layouts a delay line's write clock
+can be the latest sink, and the Liberty views' clock tree arcs leave it out,
+so their maximum is up to 1.3 ps under the flat figure (1.4 and 1.5 at SS).
+
+The port timing of the hand-off views in each mode and the clock
 insertion at each corner, which ``make views`` generates for the layout of
 release 1.2, are:
 
@@ -728,7 +739,7 @@ segment. The beat writes the register at ``in_data[63:56]`` with the value in
      - capture interval N
      - 1
      - every N-th segment is due for capture; 0 reads as 1
-     - when a window falls due
+     - at every first history beat
    * - 0x01
      - step
      - 4
@@ -745,7 +756,7 @@ segment. The beat writes the register at ``in_data[63:56]`` with the value in
      - 0
      - 1 stops new capture windows; an update already running completes and
        is applied
-     - at every first history beat
+     - when a window falls due
    * - 0x06
      - status request
      -

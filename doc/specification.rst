@@ -582,10 +582,56 @@ the free ones. The memory gates are taken off the tree before it is built,
 placed beside their memories' clock pins and fed one level above the
 nearest leaf buffer of the free clock, each with a ``BUFx12`` to its pin, so
 a memory is clocked with the flops that write it and not a gate delay after
-them. The gates add one level to every gated branch: on the layout of release
-1.2 the insertion delay is 284.6 ps at SS and 184.1 ps at FF, with 29.7 and
-25.1 ps of skew to the flops and the memory clock pins (``make
-check-clock-tree``), against 350 and 80.
+them. The gates add one level to every gated branch.
+
+``make check-clock-tree`` (and its ``eco-``, ``t4-``, ``t4eco-`` and
+``grade-`` forms) traces the clock network from the ``clk`` pin through
+buffers, inverters and clock gates and measures every clock pin that it
+reaches: the flops, each memory's ``clk`` and both the read and the write
+clock of each register file. A sink without an arrival fails the check.
+Insertion is the latest late arrival, and skew is the spread of the arrivals
+taken midway between early and late, so that the derates do not count as
+skew. The limits are 350 ps and 80 ps at both corners. On the routed layouts
+(``runs/clock_sinks.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sinks (memory clock pins)
+     - Insertion, skew at SS (ps)
+     - Insertion, skew at FF (ps)
+     - Latest sink at SS
+   * - ``req_engine`` (1.2)
+     - 15,685 (8)
+     - 284.6, 29.7
+     - 184.1, 25.1
+     - a flop (``line_set[1]``)
+   * - ``req_engine_eco`` (1.3)
+     - 15,697 (8)
+     - 284.7, 29.8
+     - 184.1, 25.2
+     - the same flop
+   * - ``req_engine_t4`` (1.4)
+     - 16,335 (12)
+     - 322.5, 49.4
+     - 214.1, 44.2
+     - ``u_tail.line[1]`` write clock
+   * - ``req_engine_t4_eco`` (1.5)
+     - 16,335 (12)
+     - 323.2, 49.4
+     - 214.6, 44.2
+     - ``u_tail.line[1]`` write clock
+   * - ``req_engine_t4_1100`` (1.6)
+     - 16,342 (12)
+     - 312.7, 33.5
+     - 204.6, 30.0
+     - ``u_tail.line[3]`` write clock
+
+A register file's write clock has its own gate and ``BUFx12`` under the
+macro, fed from a leaf that is chosen apart from the read clock's, so it is
+measured on its own. On the four-tap layouts a write clock is the latest
+sink, and the two clocks of one register file differ by up to 3.1 ps.
 
 Registers on the free clock
 ---------------------------
@@ -608,7 +654,7 @@ The delay lines' enable flops (``write_valid`` and ``read_open``) are the
 exception: they sit in the tail's domain, and the tail's HOLD keeps its
 clock running until both are low.
 
-On the layout of release 1.2 these are 822 of the 15,683 clock sinks, and
+On the layout of release 1.2 these are 824 of the 15,685 clock sinks, and
 the other 14,861 (the six memories' eight clock pins among them) sit behind
 the 48 gates (``make gated-sinks``).
 
@@ -1137,7 +1183,8 @@ the engine. The four delay lines' eight gates share the leaves of the
 north-east corner. ``make
 t4-check-clock-tree`` measures insertion and skew at SS and FF over every
 clock pin, the 12 memory pins and the spare flops included, against 350 ps
-and 80 ps.
+and 80 ps. The figures of each level are in the table of the section "Clock
+tree through the gates".
 
 Power grid
 ----------
@@ -1618,8 +1665,8 @@ Unit regions
 Clock tree
   Built as in 1.4, with no useful skew: the tree builder keeps its skew
   bound and the repair does not move clock arrivals. The 1.5 tree had
-  322.0 ps of insertion and 48.3 ps of skew at SS, within the 350 ps and
-  80 ps of the clock check.
+  323.2 ps of insertion and 49.4 ps of skew at SS with every memory clock
+  pin counted, within the 350 ps and 80 ps of the clock check.
 
 RTL
   No change is planned. RTL may be retimed within a pipeline stage or
