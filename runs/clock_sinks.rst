@@ -117,3 +117,38 @@ The flow's own timing reports (``report_clock_latency`` in
 clock pins. They go to the flow logs only, and no check reads them. They
 were left as they are, since a change to ``flow/post_cts.tcl`` would rebuild
 every layout from its clock tree stage for a log line.
+
+Release run
+===========
+
+``make signoff SIGNOFF_FLAGS=--release THREADS=8`` on a clean checkout of
+af8c3a8 beside the locked files, with an empty build folder, then ``make -j4
+handoff THREADS=8`` in the same checkout (the views of 1.2 to 1.5 were built
+with ``make -j4`` as each level's sign-off ended) (excerpts in
+``runs/excerpts/signoff_af8c3a8.txt``, ``own_checks_af8c3a8.txt`` and
+``handoff_af8c3a8.txt``)::
+
+  SIGNOFF PASS req_engine: 30 passed; not applicable: frozen, antenna, levels, faults
+  SIGNOFF PASS req_engine_eco: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS req_engine_t4: 30 passed; not applicable: frozen, antenna, levels, faults
+  SIGNOFF PASS req_engine_t4_eco: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS req_engine_t4_1100: 31 passed; not applicable: antenna, levels, faults
+
+Every level's record check passed (18 of 18), the own checks passed on all
+five layouts with the figures of the table above, and "PASS timing
+correlation: 8 figures within 2.0 ps" came at each level. The five
+databases came out as those of release 1.6 byte for byte (6_final.odb
+sha256 edc959609221, c033a68da75e, 3606dd25b8ea, 4ba608436c9d,
+66731e8b751a). The sign-off took 264 min at 8 threads, about 50 min a
+level, most of it in the gate-level simulations.
+
+``make handoff`` then gave "handoff check: 0 failures", "PASS port timing:
+960 arcs, none more than 2 ps from the flat timing" and "PASS timing
+correlation: 8 figures within 2.0 ps" at each of the five levels, with the
+bad cases failing, and the checkout stayed clean. The views' port timing
+tables in ``views/`` are the ones this run generated.
+
+CI (``.ci/run`` with an empty HOME) passed on af8c3a8 beside the release
+run, and on 8c5be42, which adds the documents and this record's first part:
+27 passed, 0 failed each time.
+

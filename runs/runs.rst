@@ -516,3 +516,18 @@ adjusted capacity, which detailed routing resolved with no violation.
      - 55.1%; 55.1%; 55.4%; 55.4%; 56.2%
      - 8.3%; 8.3%; 9.2%; 9.2%; 14.5%
      - ``release_1_6.rst`` (6d806a3)
+   * - clock_sinks
+     - 2 and 4
+     - the clock tree check over every clock pin on the five layouts of
+       1.6, then whole sign-offs of five levels with --release on af8c3a8
+       (SIGNOFF PASS at all five, nothing open) and the hand-off views
+     - 66,798; 66,857; 72,579; 72,579; 74,596
+     - 30,717; 30,717; 32,896; 32,896; 32,896
+     - +39.3; +39.3; +41.9; +41.9; +35.8
+     - 0.00
+     - +6.3; +6.3; +6.1; +6.1; +5.7 at FF
+     - 0
+     - 0
+     - 55.1%; 55.1%; 55.4%; 55.4%; 56.2%
+     - 8.3%; 8.3%; 9.2%; 9.2%; 14.5%
+     - ``clock_sinks.rst`` (af8c3a8)
